@@ -1,0 +1,2 @@
+include = "signoff/vlrb_part.limits.toml"
+design = "designs/vlrb_part.json"

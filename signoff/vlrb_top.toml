@@ -1,0 +1,2 @@
+include = "signoff/vlrb_top.limits.toml"
+design = "design.json"
