@@ -1,0 +1,688 @@
+==================
+VLRB specification
+==================
+
+The vector load reorder and chaining buffer takes element groups that two
+memory response links return out of order, holds them by load slot, and
+releases each slot's groups in order as 2,048-bit transfers on four lane
+buses for the vector lanes to chain on. It is built in ASAP7 at
+1.48 GHz (676 ps) as a top level, ``vlrb_top``, with four copies of one
+hardened partition, ``vlrb_part``, instanced as ``u_part0`` to ``u_part3``
+from west to east. Partition q holds quarter q of every group, which is the
+512 bits that lanes 8q to 8q+7 receive.
+
+The ports, handshakes and registers are specified in the VLRB interface
+document. The Murphi models of the link credit and slot protocol and of the
+fill to release pipeline are described in a separate document on the
+protocol models, together with what they leave out.
+
+Data organisation
+-----------------
+
+A load slot holds up to 256 elements of 64 bits, which is 8 groups of 4
+quarters of 8 elements. Element e of a slot lies in group e/32, quarter
+(e mod 32)/8, lane position e mod 8. There are 32 slots.
+
+* A response beat carries one quarter and is tagged
+  ``{slot[4:0], group[2:0], quarter[1:0]}``.
+* Inside the block and on the lane buses a group is tagged
+  ``{slot[4:0], group[2:0]}``. Its value slot*8+group, taken mod 256, is the
+  release order.
+* Each partition stores its quarter of all 256 (slot, group) pairs in four
+  single-port banks of 64 rows. A bank is two ``fakeram7_64x256`` side by
+  side, with data bits 255:0 in the west macro and 511:256 in the east one.
+
+The bank hash spreads both consecutive groups of one slot and the same group
+of consecutive slots over consecutive banks. A unit-stride stream and a
+stream of short loads then both rotate through the banks. The hash is:
+
+* ``bank[1:0] = group[1:0] ^ slot[1:0]``
+* ``row[5:0] = {slot[4:0], group[2]}``
+* inverse: slot = row[5:1], group = {row[0], bank ^ row[2:1]}
+
+Slot lengths and partial groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer gives each load a length L of 1 to 256 elements at dispatch.
+Quarter (g, q) is present iff 32g + 8q < L, and the slot's groups are 0 to
+(L-1)/32. Quarters past the length are not sent. They are marked present at
+allocation, and a short final group is therefore released as soon as its
+present quarters have arrived.
+
+* A lane bus whose quarter holds no element of a released group has its
+  ``laneQ_valid`` low for that release.
+* A partial quarter (L not a multiple of 8) is one full beat. Lane positions
+  past L carry whatever the sender put there, and the block passes them
+  through unchanged.
+* Bus Q's last transfer of a slot is the highest group g with 32g + 8Q < L.
+  ``laneQ_last`` is high on exactly that transfer. A bus with L <= 8Q gets no
+  transfer for that slot.
+
+For example, with L = 40 the slot has groups 0 and 1. Group 0 is released on
+all four buses, with ``lane1_last`` to ``lane3_last`` high. Group 1 holds
+quarter 0 only and is released on bus 0 alone, with ``lane0_last`` high.
+
+Units
+-----
+
+=====  ================  =====================================================
+Level  Unit              Function
+=====  ================  =====================================================
+top    ``link_rx`` (x2)  input register at the pins, legality checks, skid
+                         queue with bypass (``skid_queue``), credit return
+top    ``xbar``          eight registers (link k, partition q) under the
+                         partitions
+top    ``slot_ctrl``     dispatch, slot table (length, state), allocation in
+                         order
+top    ``release_ctrl``  per-slot bitmaps, head pointer, release select,
+                         lane-ready pipeline
+top    ``apb_regs``      APB interface on ``pclk``, registers and counters on
+                         ``clk``
+part   ``fill_arb``      two fill ports with a two-entry buffer each, bank
+                         arbitration, bank write, fill reports
+part   ``rgs``           recent-group store, tag compare and read mux
+part   ``rel_read``      release register, bank or RGS read, lane output
+                         register
+=====  ================  =====================================================
+
+Operation
+---------
+
+Dispatch and slot life cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots are allocated in order 0, 1, ..., 31, 0, ... by a tail pointer and
+released in the same order by a head pointer (slot, group).
+
+#. ``disp_ready`` is high when the tail slot is free and the core is out of
+   reset, and ``disp_slot`` names the tail slot. A dispatch takes it with
+   length ``disp_len``.
+#. At allocation the slot's bitmap (8 groups x 4 quarters) is written with
+   present set for each quarter past the length.
+#. Each fill report from partition q sets bit (slot, group, q).
+#. The head group is complete when its four bits are set, counting reports of
+   the same cycle, and its slot is allocated. Release select then registers a
+   release if the retimed lane ready is high, and advances the head to the
+   next group, or to group 0 of the next slot after the slot's last group.
+#. The slot is free from the cycle after the release select edge of its last
+   group.
+
+A slot can be reused while its last release is still in the partitions.
+That release reads its bank or the RGS at most two edges after release
+select. The earliest beat of the new load is sampled at the pins no sooner
+than two edges after the slot is freed, and is written four edges after
+that. The new data cannot overtake the old read.
+
+Response links and skid queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link delivers at most one beat a cycle, has no ready, and is paced by
+credits. The input register at the south pins takes each beat. The beat is
+checked against the slot table (see Errors), and a legal beat goes either
+straight to the output register (bypass) or into the skid queue.
+
+* The queue has 128 entries in two banks of 64. Entry i lies in bank i mod 2
+  at row i/2. A bank is two ``fakeram7_64x256`` for data and one
+  ``fakeram7_64x21`` for the tag word (tag in bits 9:0, the rest zero).
+* When a write and the oldest entry fall in one bank, the write goes ahead
+  and the read takes the next entry from the other bank. Beats of one link
+  can therefore leave in swapped pairs. The tags make this harmless.
+* A beat bypasses the queue only when the queue is empty, no queued beat is
+  still on its way out, and the output stage can take it. A queued beat
+  takes two more cycles than a bypassing one (read issued, SRAM output,
+  output register), and a bypass that ignored those two cycles would meet
+  the last queued beat at the crossbar stage.
+
+The output stage offers its beat to the crossbar register (k, quarter). The
+beat moves when that register is empty or is being emptied by partition
+q's fill port k, and the register sends the group tag (beat tag bits 9:2).
+
+Credits
+~~~~~~~
+
+A link returns a credit for each beat that leaves its queue, bypasses it,
+or is dropped as unallocated or past the length. Pending credits are counted
+and sent as at most one pulse a cycle. The block also tracks the partner's
+credits (0 at reset, +1 for each pulse sent, -1 for each beat received), which
+is how a beat without a credit is detected. With 128 credits and 128 queue
+entries the queue cannot overflow.
+
+After the synchronized core reset is released, each link waits 16 cycles and
+then returns its 128 initial credits, one pulse a cycle.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Arbitration takes one cycle, from the fill buffer heads and the release
+register to the SRAM enables:
+
+#. A release whose RGS compare misses takes its bank for a read. The release
+   has priority because the lane latency is fixed.
+#. Each fill head whose bank is free is written. When both heads want one
+   bank, the port that lost the previous such conflict wins (port 0 first
+   after reset).
+#. A head that is not written is a stall, and ``stat_stall`` reports any
+   stall in the cycle.
+
+Every fill writes its bank, whether the RGS also caches it or not. The fill
+report is registered at the bank write edge.
+
+Recent-group store
+~~~~~~~~~~~~~~~~~~
+
+The RGS follows the selective result caching of "Reducing Reorder Buffer
+Complexity Through Selective Operand Caching" (ISLPED 2003). It holds
+``RGS_DEPTH`` entries of {valid, tag[7:0], data[511:0]}, each with a clock
+gate. ``RGS_DEPTH`` is the partition's sizing parameter, 14 by default
+and legal from 2 to 16.
+
+* Window. A fill written to its bank is also written into the RGS iff
+  ((tag - rel_head) mod 256) < ``cfg_rgs_window``. A window of 0 disables
+  caching. The window comes from the CONFIG register (reset value 12).
+* Replacement is FIFO by a write pointer. Two fills in one cycle take two
+  consecutive entries, port 0 first.
+* A release compares its tag with all valid entries and reads the data in the
+  same cycle. Reading in a later cycle is not allowed, because a fill could
+  replace the entry in between.
+* The entry that a release hits has its valid bit cleared at the edge that
+  registers the data. A fill written into that entry at the same edge wins.
+  Reset clears all valid bits.
+
+Because each quarter is filled and released once per allocation, no tag
+survives into the slot's next use and no two valid entries carry one tag.
+
+Release
+~~~~~~~
+
+Release select drives ``rel_valid`` only to the partitions whose quarter holds
+elements of the released group, and drives ``rel_last`` separately to each
+partition from the slot length as defined above. ``rel_bank`` and ``rel_row``
+come from the hash. The registered head is sent to all partitions each
+cycle as ``rel_head``, which sets the RGS window. Release select reaches one
+release a cycle when the following groups are complete.
+
+Pipeline and latencies
+~~~~~~~~~~~~~~~~~~~~~~
+
+A beat is sampled at the link pins at edge m. Without contention it passes
+these registers:
+
+====  ===========================  ===================================
+Edge  Where                        Register
+====  ===========================  ===================================
+m     top, south pins              link input register
+m+1   top, above the link's queue  bypass or output register
+m+2   top, under partition q       crossbar register
+m+3   partition, south             fill port buffer
+m+4   partition                    bank write, RGS write, fill report
+m+5   top, middle of the strip     release select, head pointer and
+                                   ``rel_*``
+m+6   partition                    release register, then RGS compare
+                                   and read, or bank address
+m+7   partition                    SRAM read, or RGS data register
+m+8   partition, north edge        lane output register
+====  ===========================  ===================================
+
+Lane ready is sampled at the west pins at edge n, retimed at n+1 and used by
+release select at n+2. The release is in the lane output register at n+5 and
+is sampled by the lanes at n+6.
+
+========================================  ======  =====  =====================
+Latency                                   Design  Limit  Note
+========================================  ======  =====  =====================
+head-completing fill, pins to lane buses  9       10     bypassed beat
+the same through the skid queue           11             backlog only
+lane ready to lane data                   6       7      fixed for all
+                                                         releases
+========================================  ======  =====  =====================
+
+Throughput
+~~~~~~~~~~
+
+The block takes two fills and gives one release a cycle. On the sustained
+unit-stride workload with both links saturated and the lanes ready, fills
+stalled by bank conflicts must stay under 5% of cycles (15% when
+``RGS_DEPTH`` is 2) and the links must deliver at least 1.9 beats a cycle.
+The testbench measures ``fill_stall_pct`` as 100 x STALLS / CYCLES over the
+measured window and ``fills_per_cycle`` as beats accepted on both links a
+cycle at the pins.
+
+Errors
+------
+
+The block checks five cases and carries on after each of them:
+
+* a beat for a slot that is not allocated
+* a beat for a quarter past the slot's length
+* a beat while the partner holds no credit
+* a quarter that is already present
+* a dispatch with length 0 or above 256
+
+An illegal beat is dropped and counted, and its credit is returned unless it
+had none. A duplicate quarter is written, and the released data of its group
+is then undefined. A bad length allocates the slot with length 256. Each
+case sets its own bit of the ERROR register. The bits, their precedence and
+ERROR_TAG are given in the VLRB interface document, section Errors.
+
+Clocks, resets and modes
+------------------------
+
+========  ========  =========  =================================
+Clock     ``func``  ``shift``  Notes
+========  ========  =========  =================================
+``clk``   676 ps    10 ns      core, pin at the southwest corner
+``pclk``  5 ns      10 ns      APB, asynchronous to ``clk``
+========  ========  =========  =================================
+
+Setup uncertainty is 3% of the period (20.3 ps on ``clk``) and hold
+uncertainty 8 ps. In ``shift`` mode ``scan_en`` and ``test_mode`` are high.
+``test_mode`` forces the synchronized resets inactive and turns on the test
+enable of all clock gates.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``presetn`` (APB) are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its
+domain. All other flops use the synchronized reset synchronously, because
+ASAP7 has no scan flop with an asynchronous reset, and wide data registers
+have no reset. Every ready, valid and credit output is ANDed with its
+domain's synchronized reset. A port then closes as soon as its reset is
+asserted, before the next edge.
+
+A core reset alone does the following:
+
+* It resets the slot table, bitmaps, pointers, skid queues, crossbar
+  registers, fill buffers, RGS valid bits, release pipeline, registers and
+  counters, and closes ``disp_ready``, the credits, the lane buses and the
+  fill ports.
+* Beats that arrive during the reset are ignored. The link partners clear
+  their credit counts on the same ``rst_n``.
+* An APB access during the reset, or one that meets it, completes with
+  ``apb_pslverr`` and reads zero. After the reset the core side takes no
+  request until it has seen the request low, and a request from before the
+  reset is therefore not executed.
+* Sixteen cycles after the synchronized release, each link starts returning
+  its 128 credits.
+
+The memory side must drop every response that was requested before a core
+reset, and ``rst_n`` must stay asserted until it has. The beat tag cannot
+tell two occupancies of a slot apart, and a late response would be taken
+as data of the slot's next load. A link partner must be counting credits 16
+cycles after ``rst_n`` is released.
+
+An APB reset alone resets only the APB interface on the ``pclk`` side. The
+core, its registers and the traffic carry on. A write in flight when
+``presetn`` is asserted may or may not take effect. After the release the
+APB side starts an access only once the acknowledge of any cut-off access
+has fallen.
+
+Clock gating and wrappers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAMs, clock gates and synchronizers are instanced only through these
+wrappers:
+
+====================  ========================================================
+Wrapper               Contents
+====================  ========================================================
+``vlrb_sram_64x256``  ``fakeram7_64x256``, ports clk, ce, we, addr[5:0],
+                      wdata, rdata
+``vlrb_sram_64x21``   ``fakeram7_64x21``, the same ports with 21 bits
+``vlrb_clock_gate``   ``ICGx2_ASAP7_75t_R`` with ENA = en | ~rst_n and SE =
+                      ``test_mode``
+``vlrb_sync``         two flops, parameter WIDTH
+``vlrb_reset_sync``   two flops with asynchronous clear, output forced high
+                      when ``test_mode`` is 1
+====================  ========================================================
+
+Clock gates sit on each RGS entry, each fill buffer entry, the crossbar
+registers and the data part of the lane output register. The wrapper ORs
+the synchronized reset into the enable because a synchronous reset cannot
+act on a gated register whose enable is low, and because at power-up an
+unknown enable would leave ``lane_valid`` unknown.
+
+The platform ships no usable simulation model for ``fakeram7_64x256`` and its
+``fakeram7_64x21`` model ORs writes. The project therefore writes its own
+models. The macros' Liberty is a single typical view (218 ps clock to output,
+50 ps setup and hold). Sign-off derates it by 10%, and all SRAM figures below
+are estimates.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+All registers live in the ``clk`` domain, where the counters see each core
+event. The ``pclk`` side holds only the APB interface, and each access crosses
+by one four-phase request and acknowledge handshake. Request and acknowledge
+pass two-flop synchronizers, and the address and data are held stable while
+the request is up. ``apb_pready`` stays low until the access completes.
+
+Departures from the implementation plan
+---------------------------------------
+
+The implementation plan (Vector load reorder buffer: implementation plan)
+is followed except in these points:
+
+* Credits start 16 cycles after the synchronized reset release instead of at
+  once, so that a partner that leaves reset a few cycles after the block
+  loses none.
+* ``laneQ_last`` is defined per bus as that bus's last transfer of the slot,
+  and ``rel_last`` is driven separately to each partition. With one flag for
+  the slot's last group, a bus with no elements in that group would not
+  see its last transfer.
+* The memory side must drop every response requested before a core reset and
+  keep ``rst_n`` asserted until it has, because the tag cannot tell two
+  occupancies of a slot apart.
+* The plan's unit table puts the registers in the ``pclk`` domain. They are in
+  the ``clk`` domain, as its clock section requires.
+* The plan leaves the scan port widths to the first synthesis. We fix them
+  at 32 chains a level now (see Scan), which holds even a partition at depth
+  16 under 400 flops a chain and keeps the ports stable for the testbench.
+* The B0 ECO is the plan's, given in the B0 stepping section. We add only the
+  derived route budget from ``u_part3`` to the upper east edge.
+
+Floorplan
+---------
+
+Die and partitions
+~~~~~~~~~~~~~~~~~~
+
+The four partitions stand in a row along the north edge, each 175 x 195 um.
+The channels between the partitions and between the partitions and the
+west, north and east edges are 12 um wide and carry only routing and port or
+repeater buffers. The top logic fills a south strip.
+
+* Width: 12 + 4 x 175 + 3 x 12 + 12 = 760 um.
+* Height at 2.5:1: 760 / 2.5 = 304 um.
+* South strip: 304 - 195 - 12 (north channel) = 97 um.
+
+The upper east edge and the east end of the north channel stay free of pins
+and cells in A0 for the B0 lane bus.
+
+Partition
+~~~~~~~~~
+
+The eight SRAMs (33.25 x 46.8 um each) stand in two columns of four against
+the partition's west and east edges. Their pins, all on the macro's west edge
+on M4, face the middle, which needs the west column mirrored. Bank b is the
+pair at row b. The columns take 4 x 46.8 = 187.2 um of the 195 um height and 2
+x 33.25 = 66.5 um of the width, which leaves a middle band of about 105 um
+after halos.
+
+The middle band holds the fill ports at the south, arbitration and the RGS
+in the middle, and the lane output register against the north edge with only
+the port buffer after it. M6 carries no partition wiring in a 10 um band
+along the north edge, so that the top can route the B0 lane bus east over
+it. Partitions route on M1 to M6.
+
+South strip
+~~~~~~~~~~~
+
+Link 0's skid queue sits under ``u_part1`` and link 1's under ``u_part2``,
+each as a row of its four ``fakeram7_64x256`` and two ``fakeram7_64x21`` above
+its pins, with the pins of each pair facing each other. A row is 4 x 33.25 + 2
+x 5.51 = 144 um wide and 46.8 um tall. Because each link's input and bypass
+registers sit above its queue, only the two 521-bit broadcasts run the length
+of the strip. Each partition's crossbar registers sit just under it.
+``slot_ctrl`` and ``release_ctrl`` sit in the middle of the strip, and
+``apb_regs`` at its west end.
+
+The strip's height is set by routing, not by area. Its cells and macros
+(about 8,700 um2 and 12,700 um2) fill under a third of its 73,700 um2. The
+worst vertical cut, between ``u_part1`` and ``u_part2``, carries the two
+broadcasts, the release and fill report wires of two partitions and the
+dispatch and register wires, about 1,250 in all. The top routes
+horizontally only in the strip and the north channel, and the macro rows
+block M1 to M4:
+
+* M4 (48 nm pitch) beside the macro rows: 50.2 um / 0.048 x 0.75 = 784
+  tracks, after the kit's global route adjustment of 0.25
+* M6 (64 nm pitch) over the whole strip: 97 / 0.064 x 0.75 = 1,137 tracks
+
+That is about 1,920 tracks before the M6 power straps take their share, so
+the cut is about two thirds full.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+=============  ======  =======================  =====  =======
+Edge           Length  Pins                     Count  Pitch
+=============  ======  =======================  =====  =======
+top north      175 um  one lane bus over each   522    0.34 um
+                       partition
+top south      175 um  one link and 64 scan     588    0.30 um
+                       pins, under ``u_part1``
+                       or ``u_part2``
+top south      175 um  96 scan pins, under      96     1.8 um
+                       ``u_part0`` or
+                       ``u_part3``
+top west       304 um  dispatch, lane ready,    101    3 um
+                       APB
+top east (B0)  207 um  ``lane3_*``              522    0.40 um
+part south     175 um  fill, reports, release,  1,155  0.15 um
+                       configuration, status,
+                       clock, reset, scan
+part north     175 um  lane output              522    0.34 um
+=============  ======  =======================  =====  =======
+
+Each partition's 64 scan pins lie under it, and the top's 64 are split
+between the two outer partitions. The clock pin is at the southwest corner,
+and ``scan_en`` and ``test_mode`` are in the middle of the south edge, where
+their buffer trees start.
+
+The partition's south edge is the densest. On M5 alone it has 3,646 tracks,
+one pin for every three. About 4,200 bits enter the partitions from the
+south and about 2,100 leave to the north.
+
+Clock tree and latency budget
+-----------------------------
+
+The top clock runs from the southwest pin east along the strip to its middle,
+then as a balanced H-tree to the four partition clock pins (middle of each
+partition's south edge) and to the top's register groups. The west branches
+are padded to match the east ones.
+
+Latency is budgeted by sink, not by level:
+
+=========================  ================  ==============  ============
+Sink                       Top tree          Partition tree  Total
+=========================  ================  ==============  ============
+partition flops and SRAMs  about 250 ps to   about 200 ps    about 450 ps
+                           the pin
+top flops and SRAMs        padded to 450 ps                  about 450 ps
+=========================  ================  ==============  ============
+
+The partition gives its pin-to-register latency in its abstract, which must
+come from the routed partition. The top pads its register groups to the
+partition pin arrival plus that latency. All registers then see about 450 ps
+against the limit of 640 ps. For the 120 ps skew limit across both levels we
+allow 30 ps between the four partition pin arrivals, 40 ps inside each
+partition's tree and 40 ps between the top's groups and the 450 ps target,
+which leaves 10 ps. SRAM clock pins hang on the register tree at both levels,
+and the read path below assumes no skew between macro and flop. The crossbar
+to fill port paths are the ones most exposed to hold at the fast corner.
+
+Budgets
+-------
+
+Partition area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* SRAM: 8 x 33.25 x 46.8 = 12,450 um2.
+* Cells: 11,000 scan flops x 0.36 um2 = 3,960 um2, and 49,000 other cells x
+  0.09 um2 = 4,410 um2, 8,370 um2 in all. We plan 8,700 um2 to leave room for
+  hold buffers at the SRAM inputs, whose pins need 50 ps of hold.
+* At 62% utilization: (12,450 + 8,700) / 0.62 = 34,110 um2, and
+  175 x 195 = 34,125 um2.
+
+At ``RGS_DEPTH`` 2 the block is about a third smaller.
+
+Cell count
+~~~~~~~~~~
+
+The cell counts are estimates, and the first synthesis replaces them. Each
+level stays under the 110,000 synthesized cells that one sign-off run can
+take.
+
+===============================  ========  =========  =======
+Count                            Part      Top        All
+===============================  ========  =========  =======
+planned cells                    60,000    70,000     310,000
+planned flops                    11,000    9,000      53,000
+first synthesis: to be measured
+===============================  ========  =========  =======
+
+The partition figures are for one copy, and the top's are its logic
+without the partitions.
+
+Timing across the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are derived from the top's. We take about
+250 ps for 300 um of buffered wire across the strip. Inside is the
+partition's share of the period after the 20.3 ps uncertainty, and outside
+is the external delay in its constraints.
+
+==================  ======  =======  ==========================================
+Partition ports     Inside  Outside  Derivation
+==================  ======  =======  ==========================================
+fill port inputs    521 ps  135 ps   crossbar registers about 20 um below the
+                                     south edge (clock to output, port buffer,
+                                     wire)
+release inputs      356 ps  300 ps   50 ps clock to output and 250 ps of wire
+                                     from the middle of the strip (``rel_*``,
+                                     ``rel_head``, ``cfg_rgs_window``)
+``rst_n``                   80 ps    early enough to close the ready and valid
+                                     outputs within their 135 ps
+``scan_in``                 135 ps   one buffer from the top's south pins
+all outputs         135 ps  541 ps   registered, 20% of the period (see B0
+                                     stepping for the lane outputs)
+==================  ======  =======  ==========================================
+
+The done reports of ``u_part0`` and ``u_part3`` cross about 300 um of the
+strip to release select, which then has 676 - 20 - 135 - 250 = 271 ps for its
+logic. That is the deepest logic in one cycle at the top. The dispatch inputs
+have less time still, because most of their cycle goes to wire. With 300 ps
+outside and about 350 um of wire (290 ps) from the west pins to ``slot_ctrl``,
+about 66 ps are left for the accept gate and the slot count. The dispatch
+stage holds no more than that and registers the allocation for the next cycle,
+but this path must be checked at the first placement of the top.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The partition's bank read runs from the SRAM clock to the lane output
+register. With 676 - 20.3 = 656 ps available:
+
+* macro clock to output: 218 ps typical, 240 ps with the 10% derate
+* four-way bank mux: about 60 ps
+* wire from the SRAM columns to the north middle: about 50 ps
+
+That is about 350 ps, under 400 ps with the flop's setup, and leaves over
+250 ps. These are estimates on the typical-only SRAM view. The write side
+(arbitration into the SRAM enables, address and data) has
+656 - 55 = 601 ps against the derated 50 ps setup.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply per rail at the slow corner (18.9 mV at
+0.63 V). The partition's drop and the top's drop add, because the top grid
+feeds the partitions' M6 supply pins. Each level therefore takes 1.5%
+(9.45 mV).
+
+* Partition: 8 x 2 mW = 16 mW of SRAM (25.4 mA) plus its cells and clock.
+* Top: 8 x 2 mW + 4 x 0.4 mW = 17.6 mW of SRAM (27.9 mA) plus the top's cells
+  and clock, and the full power of all four partitions through its grid.
+
+The cell and clock power come from the sustained workload run. The
+partition grid is M1 rails with M5 vertical and M6 horizontal straps, with
+M5 crossing the SRAMs' M4 rails, and its supply pins are M6 straps. The top
+grid is M6 in the strip and M7 vertical straps over the whole die, which
+connect to the partitions' M6 pins, and its supply pins are M7 straps.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT cells may be at most 28% of all cells. We hold each level to 28%, which
+keeps the whole block within the limit as well. A project script measures
+the share on each placed level.
+
+Scan
+~~~~
+
+Every chain holds under 400 flops. A partition has about 11,000 flops at depth
+14, most of them in the RGS (14 x 521), the fill buffers (4 x 521) and the
+release and lane registers. At depth 16 that grows by 2 x 521 to about 12,050,
+and 32 chains take about 377 flops each. The top's 9,000 flops (the crossbar
+registers alone are 8 x 521) take about 281 each in 32 chains.
+
+``scan_in[159:0]`` and ``scan_out[159:0]`` carry bits 32q+31:32q for
+``u_partq``'s chains and bits 159:128 for the top's chains. ``scan_out`` is
+tied low in the RTL and stitched by the flow.
+
+B0 stepping (ECO)
+-----------------
+
+B0 rotates the east lane quadrant and moves the memory crossbar's outputs
+farther off. A0 tapes out without the ECO, and both ship.
+
+B0 is a script on the routed A0 top database. It sets the B0 delays (link
+inputs and lane outputs 340 ps), moves ``lane3_*`` to the upper east edge and
+rebuffers the moved nets with data buffers only. The RTL, the flops and the
+clock tree are frozen: no clock cell is added, removed, resized or moved. At
+most 5% of the top's instances change, and the estimate is about 2,000 of
+about 70,000. A partition change, if one is needed, goes into the one
+partition design and so into all four.
+
+The lane budget follows from B0. With the partition's lane outputs within
+135 ps, the top has 676 - 20.3 - 340 - 135 = 180 ps from ``u_part3``'s north
+edge to the upper east edge, including the reset gate on ``lane3_valid``.
+A route of about 150 um with a port buffer takes about 90 ps. In the north
+channel the 522 bits have 437 M4 and M6 tracks (12 um) plus 156 M6 tracks
+over the partitions' free band, 593 before the global route adjustment,
+which is close enough that the trial below must report the overflow there.
+
+The B0 sign-off configuration includes the same locked limits, keeps the
+mode names ``func`` and ``shift``, adds tighter port entries for
+``rspK_valid``, ``rspK_tag``, ``rspK_data`` and ``laneQ_*``, and has a frozen
+table against the A0 database. B0 passes when it meets the B0 budgets, is
+equivalent to the frozen RTL and its clock cells are identical to A0's. A
+trial of the pin move, globally routed and timed at the slow corner with the
+B0 delays, runs on the first routed A0 top, so that any change it needs
+lands in A0.
+
+Verification
+------------
+
+The specification comes first, then a reference model, then the RTL. One
+self-checking top-level testbench tests the partitions where they stand.
+Its runs are these:
+
+==============  ==============================================================
+Run             Cases
+==============  ==============================================================
+``workload``    sustained unit-stride traffic with both links saturated and
+                the lanes ready, the stall and fill figures, counters against
+                the testbench's counts
+``random``      out-of-order traffic with lane-ready back-pressure, 6-cycle
+                ready-to-data latency on every release
+``lengths``     lengths 1 to 256, all 32 slots in flight, slot reuse,
+                ``laneQ_last`` per bus
+``credits``     credit exhaustion with a partner that keeps its credits, skid
+                bank collisions and swapped pairs, the bypass hazard
+``conflicts``   bank conflicts, RGS stress, slot reuse after 31 short loads,
+                link 1 two cycles behind link 0
+``illegal``     every error case, ERROR and ERROR_TAG
+``apb``         every register, RW1C, unmapped addresses, counters
+``core_reset``  ``rst_n`` alone in mid-traffic, just before an edge during a
+                handshake, stale responses held back, a partner that leaves
+                reset late, an access in the first cycle after release
+``apb_reset``   ``presetn`` alone in mid-traffic, an access during a core
+                reset, ``presetn`` during an access, an access in the first
+                cycle after release
+``mixed``       mixed lengths, RGS hits per partition
+==============  ==============================================================
+
+The RGS_DEPTH 2 and 16 regression runs the same testbench on a copy of the
+RTL with the partition's default changed.
