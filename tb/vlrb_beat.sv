@@ -1,0 +1,14 @@
+// One response beat waiting at a link partner.
+class vlrb_beat;
+  bit [9:0] tag;                  // {slot, group, quarter}
+  logic [511:0] data;
+  longint not_before;             // first core edge at which it may be sampled
+  bit without_credit;             // sent even when the partner holds no credit
+
+  function new(bit [9:0] tag, logic [511:0] data, longint not_before, bit without_credit = 0);
+    this.tag = tag;
+    this.data = data;
+    this.not_before = not_before;
+    this.without_credit = without_credit;
+  endfunction
+endclass

@@ -1,0 +1,1577 @@
+// Self-checking testbench of vlrb_top, with its link partners, sequencer, lanes and APB master.
+module vlrb_tb;
+
+  // REGISTER MAP
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] CONFIG = 12'h004;
+  localparam bit [11:0] STATUS = 12'h008;
+  localparam bit [11:0] ERROR = 12'h00C;
+  localparam bit [11:0] ERROR_TAG = 12'h010;
+  localparam bit [11:0] COUNT_CLEAR = 12'h014;
+  localparam bit [11:0] CYCLES = 12'h020;
+  localparam bit [11:0] FILLS0 = 12'h024;
+  localparam bit [11:0] FILLS1 = 12'h028;
+  localparam bit [11:0] RELEASES = 12'h02C;
+  localparam bit [11:0] STALLS = 12'h030;
+  localparam bit [11:0] RGS_HITS = 12'h040;
+  localparam bit [31:0] ID_VALUE = 32'h564C5242;
+  localparam int WINDOW_RESET = 12;
+
+  // TRAFFIC AND LANE READY MODES
+  localparam int BY_HAND = 0;
+  localparam int STREAM = 1;      // unit stride, beats alternate between the links
+  localparam int HALVES = 2;      // link 0 carries quarters 0 and 1, link 1 quarters 2 and 3
+  localparam int SCATTER = 3;     // random order, link and delay
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam real PCLK_PERIOD = 5.0;
+  localparam real APB_DRIVE = 1.0;
+  localparam real WATCHDOG_NS = 40000.0;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.676;
+  real drive_ns = 0.169;
+  bit clocks_on = 0;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 1;
+  logic presetn = 1;
+
+  // PINS
+  logic disp_valid = 0;
+  logic [8:0] disp_len = 0;
+  wire disp_ready;
+  wire [4:0] disp_slot;
+  logic lane_ready = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic rsp0_valid = 0;
+  logic rsp1_valid = 0;
+  logic [9:0] rsp0_tag = 0;
+  logic [9:0] rsp1_tag = 0;
+  logic [511:0] rsp0_data = 0;
+  logic [511:0] rsp1_data = 0;
+  wire rsp0_credit;
+  wire rsp1_credit;
+  wire lane0_valid, lane1_valid, lane2_valid, lane3_valid;
+  wire lane0_last, lane1_last, lane2_last, lane3_last;
+  wire [7:0] lane0_tag, lane1_tag, lane2_tag, lane3_tag;
+  wire [511:0] lane0_data, lane1_data, lane2_data, lane3_data;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [159:0] scan_in = 0;
+  wire [159:0] scan_out;
+
+  vlrb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .disp_valid(disp_valid),
+    .disp_len(disp_len),
+    .disp_ready(disp_ready),
+    .disp_slot(disp_slot),
+    .lane_ready(lane_ready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .rsp0_valid(rsp0_valid),
+    .rsp0_tag(rsp0_tag),
+    .rsp0_data(rsp0_data),
+    .rsp0_credit(rsp0_credit),
+    .rsp1_valid(rsp1_valid),
+    .rsp1_tag(rsp1_tag),
+    .rsp1_data(rsp1_data),
+    .rsp1_credit(rsp1_credit),
+    .lane0_valid(lane0_valid),
+    .lane0_last(lane0_last),
+    .lane0_tag(lane0_tag),
+    .lane0_data(lane0_data),
+    .lane1_valid(lane1_valid),
+    .lane1_last(lane1_last),
+    .lane1_tag(lane1_tag),
+    .lane1_data(lane1_data),
+    .lane2_valid(lane2_valid),
+    .lane2_last(lane2_last),
+    .lane2_tag(lane2_tag),
+    .lane2_data(lane2_data),
+    .lane3_valid(lane3_valid),
+    .lane3_last(lane3_last),
+    .lane3_tag(lane3_tag),
+    .lane3_data(lane3_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  wire [3:0] lane_valid = {lane3_valid, lane2_valid, lane1_valid, lane0_valid};
+  wire [3:0] lane_last = {lane3_last, lane2_last, lane1_last, lane0_last};
+  wire [31:0] lane_tag = {lane3_tag, lane2_tag, lane1_tag, lane0_tag};
+  wire [2047:0] lane_data = {lane3_data, lane2_data, lane1_data, lane0_data};
+  wire [1:0] credit = {rsp1_credit, rsp0_credit};
+
+  // BENCH STATE
+  string test = "";
+  int failures = 0;
+  vlrb_model model;
+  vlrb_link_partner partner [2];
+
+  longint core_edge = 0;          // core edges with rst_n high, never cleared
+  longint release_edge = 1;       // first of them after the latest core reset
+  int reset_edges = 0;
+  bit judging = 0;                // the first core reset has acted
+  bit apb_judging = 0;
+  bit in_reset = 1;
+  longint last_beat = 0;
+
+  // Outputs sampled after one edge, as the partners see them at the next
+  bit disp_ready_seen = 0;
+  bit [4:0] disp_slot_seen = 0;
+  bit [1:0] credit_seen = 0;
+  bit [3:0] lane_valid_seen = 0;
+  bit [3:0] lane_last_seen = 0;
+  bit [31:0] lane_tag_seen = 0;
+  logic [2047:0] lane_data_seen = 0;
+  vlrb_beat sent [2];             // beats on the pins for the next edge
+
+  int disp_queue [$];             // lengths waiting at the sequencer, as driven on disp_len
+  bit auto_dispatch = 0;
+  int auto_length = 256;          // 0 picks a random length
+  int traffic = BY_HAND;
+  int halves_lag = 0;
+  int scatter_spread = 32;
+  int stream_link = 0;
+  int ready_mode = READY_LOW;
+  int ready_percent = 100;
+  int ready_hold = 1;
+  int ready_left = 0;
+  bit ready_history [64];
+  longint ready_rose = 0;         // edge at which lane_ready rose after a low spell
+  int ready_low_run = 0;
+  bit exact = 0;                  // every complete head must leave exactly 6 edges after lane_ready
+  longint first_release_gap = 0;
+  int most_in_flight = 0;
+
+  // APB results
+  longint apb_started = 0;
+  longint apb_finished = 0;
+  bit apb_busy = 0;
+
+  // REPORTING
+  function automatic void fail(string text);
+    $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test, text);
+    failures++;
+    if (failures >= 4)
+      $finish;
+  endfunction
+
+  function automatic void note_model();
+    if (model.problem != "") begin
+      fail(model.problem);
+      model.problem = "";
+    end
+  endfunction
+
+  function automatic longint since_release();
+    return core_edge - release_edge + 1;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #1.3;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  // CORE EDGE
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (judging && (disp_ready || credit != 0 || lane_valid != 0))
+        fail($sformatf("port open at an edge while rst_n is low: disp_ready %b credit %b lane_valid %b",
+                       disp_ready, credit, lane_valid));
+      reset_edges++;
+      if (reset_edges >= 3)
+        judging = 1;
+      if (!in_reset)
+        enter_reset();
+      in_reset = 1;
+    end else begin
+      core_edge++;
+      reset_edges = 0;
+      if (in_reset) begin
+        in_reset = 0;
+        release_edge = core_edge;
+      end
+      if (judging)
+        commit_edge();
+    end
+    #(drive_ns);
+    drive_edge();
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_judging && apb_pready)
+        fail("apb_pready high at a pclk edge while presetn is low");
+      apb_judging = 1;
+    end
+  end
+
+  // The partners clear their counts and the memory side drops what it still owed.
+  function automatic void enter_reset();
+    model.reset();
+    partner[0].reset();
+    partner[1].reset();
+    for (int index = 0; index < 64; index++)
+      ready_history[index] = 0;
+    exact = 0;
+  endfunction
+
+  function automatic void commit_edge();
+    longint edge_now;
+    longint since;
+    vlrb_load load;
+    int used;
+
+    edge_now = core_edge;
+    since = since_release();
+
+    // Credits
+    for (int link = 0; link < 2; link++)
+      if (credit_seen[link]) begin
+        if (since <= 16)
+          fail($sformatf("rsp%0d_credit pulse %0d edges after rst_n was released; a partner may start counting after 16", link, since));
+        model.credit_pulse(link);
+        if (!partner[link].take_credit(since))
+          fail($sformatf("link %0d partner holds %0d credits, more than the 128 skid queue entries", link, partner[link].credits));
+      end
+
+    // Beats
+    for (int link = 0; link < 2; link++)
+      if (sent[link] != null) begin
+        void'(model.beat(link, sent[link].tag, sent[link].data, edge_now));
+        last_beat = edge_now;
+      end
+
+    // Dispatch
+    if (disp_ready_seen)
+      model.tail_offered(edge_now);
+    if (disp_valid && disp_ready_seen) begin
+      if (disp_slot_seen != model.tail[4:0])
+        fail($sformatf("disp_slot %0d, expected %0d", disp_slot_seen, model.tail));
+      load = model.dispatch(disp_len, edge_now);
+      void'(disp_queue.pop_front());
+      dispatched(load, edge_now);
+    end
+    used = 0;
+    for (int slot = 0; slot < 32; slot++)
+      if (model.slot_load[slot] != null)
+        used++;
+    if (used > most_in_flight)
+      most_in_flight = used;
+
+    // Lanes
+    ready_history[edge_now % 64] = lane_ready;
+    if (lane_valid_seen != 0) begin
+      if (since <= 6 || !ready_history[(edge_now - 6) % 64])
+        fail($sformatf("release of tag 0x%02h sampled at edge %0d, but lane_ready was low 6 edges before",
+                       lane_tag_seen[7:0], since));
+      if (exact && ready_rose != 0 && first_release_gap == 0)
+        first_release_gap = edge_now - ready_rose;
+      model.release_seen(edge_now, lane_valid_seen, lane_last_seen, lane_tag_seen, lane_data_seen);
+    end else if (exact && since > 6 && ready_history[(edge_now - 6) % 64] && model.head_complete(edge_now, 30)) begin
+      fail($sformatf("head 0x%02h complete and lane_ready high 6 edges before, but no release at edge %0d",
+                     model.head_tag(), since));
+    end
+    note_model();
+  endfunction
+
+  // Inputs for the next edge, and the outputs that the partners see at it
+  function automatic void drive_edge();
+    if (!rst_n || !judging) begin
+      disp_ready_seen = 0;
+      credit_seen = 0;
+      lane_valid_seen = 0;
+      sent[0] = null;
+      sent[1] = null;
+    end else begin
+      disp_ready_seen = disp_ready;
+      disp_slot_seen = disp_slot;
+      credit_seen = credit;
+      lane_valid_seen = lane_valid;
+      lane_last_seen = lane_last;
+      lane_tag_seen = lane_tag;
+      lane_data_seen = lane_data;
+      for (int link = 0; link < 2; link++)
+        sent[link] = partner[link].next(core_edge + 1);
+    end
+
+    rsp0_valid = sent[0] != null;
+    rsp0_tag = sent[0] != null ? sent[0].tag : 10'd0;
+    rsp0_data = sent[0] != null ? sent[0].data : 512'd0;
+    rsp1_valid = sent[1] != null;
+    rsp1_tag = sent[1] != null ? sent[1].tag : 10'd0;
+    rsp1_data = sent[1] != null ? sent[1].data : 512'd0;
+
+    // Sequencer
+    if (auto_dispatch && disp_queue.size() == 0)
+      disp_queue.push_back(auto_length != 0 ? auto_length : random_length());
+    disp_valid = disp_queue.size() != 0;
+    disp_len = disp_queue.size() != 0 ? disp_queue[0][8:0] : 9'd0;
+
+    // Lanes
+    if (ready_left > 0)
+      ready_left--;
+    else if (ready_mode == READY_RANDOM) begin
+      lane_ready = $urandom_range(99) < ready_percent;
+      ready_left = $urandom_range(ready_hold - 1);
+    end else
+      lane_ready = ready_mode == READY_HIGH;
+    if (!lane_ready)
+      ready_low_run++;
+    else begin
+      if (ready_low_run >= 12)
+        ready_rose = core_edge + 1;
+      ready_low_run = 0;
+    end
+  endfunction
+
+  // MEMORY SIDE
+  function automatic int random_length();
+    case ($urandom_range(3))
+      0: return $urandom_range(8, 1);
+      1: return $urandom_range(64, 9);
+      default: return $urandom_range(256, 65);
+    endcase
+  endfunction
+
+  function automatic void queue_beat(int link, vlrb_load load, int index, longint not_before);
+    vlrb_beat beat;
+
+    beat = new(load.tag(index), load.data[index], not_before);
+    partner[link].push(beat);
+    load.queued[index] = 1;
+  endfunction
+
+  function automatic void queue_raw(int link, bit [9:0] tag, longint not_before, bit without_credit = 0);
+    vlrb_beat beat;
+    logic [511:0] data;
+
+    for (int word = 0; word < 16; word++)
+      data[32*word +: 32] = $urandom;
+    beat = new(tag, data, not_before, without_credit);
+    partner[link].push(beat);
+  endfunction
+
+  // Beats of a new load, as the traffic mode orders them
+  function automatic void dispatched(vlrb_load load, longint edge_now);
+    int order [$];
+    int swap;
+    int index;
+
+    case (traffic)
+      STREAM:
+        for (index = 0; index < 32; index++)
+          if (load.present(index / 4, index % 4)) begin
+            queue_beat(stream_link, load, index, edge_now + 4);
+            stream_link ^= 1;
+          end
+      HALVES:
+        for (index = 0; index < 32; index++)
+          if (load.present(index / 4, index % 4))
+            queue_beat(index % 4 < 2 ? 0 : 1, load, index, edge_now + 4 + (index % 4 < 2 ? 0 : halves_lag));
+      SCATTER: begin
+        for (index = 0; index < 32; index++)
+          if (load.present(index / 4, index % 4))
+            order.push_back(index);
+        for (int position = order.size() - 1; position > 0; position--) begin
+          index = $urandom_range(position);
+          swap = order[index];
+          order[index] = order[position];
+          order[position] = swap;
+        end
+        foreach (order[position])
+          queue_beat($urandom_range(1), load, order[position], edge_now + 4 + $urandom_range(scatter_spread));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Both links on one partition and bank at a time, so that the port that loses a
+  // conflict meets the same bank again in the next cycle
+  function automatic void queue_hammer(longint not_before);
+    vlrb_load load;
+
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int bank = 0; bank < 4; bank++)
+        foreach (model.pending[position]) begin
+          load = model.pending[position];
+          for (int group = 0; group < 4; group++)
+            if (((group ^ load.slot) & 3) == bank) begin
+              if (load.present(group, quarter) && !load.queued[4 * group + quarter])
+                queue_beat(0, load, 4 * group + quarter, not_before);
+              if (load.present(group + 4, quarter) && !load.queued[4 * (group + 4) + quarter])
+                queue_beat(1, load, 4 * (group + 4) + quarter, not_before);
+            end
+        end
+  endfunction
+
+  // Every beat of a pending load that no partner holds yet
+  function automatic void queue_rest(longint not_before);
+    foreach (model.pending[position])
+      for (int index = 0; index < 32; index++)
+        if (model.pending[position].present(index / 4, index % 4) && !model.pending[position].queued[index])
+          queue_beat($urandom_range(1), model.pending[position], index, not_before + $urandom_range(8));
+  endfunction
+
+  // An unsent quarter of a pending load in this partition and bank, or -1
+  function automatic int unsent(int quarter, int bank, output vlrb_load found);
+    vlrb_load load;
+
+    foreach (model.pending[position]) begin
+      load = model.pending[position];
+      for (int group = 0; group < 8; group++)
+        if (load.present(group, quarter) && !load.queued[4 * group + quarter] && ((group ^ load.slot) & 3) == bank) begin
+          found = load;
+          return 4 * group + quarter;
+        end
+    end
+    found = null;
+    return -1;
+  endfunction
+
+  // STEPS OF A TEST
+  // A test acts between the engine's commit at the edge and its drive point.
+  task automatic step(int edges = 1);
+    repeat (edges) @(posedge clk);
+    #(drive_ns / 2.0);
+  endtask
+
+  task automatic wait_for(string what, int limit, ref bit done);
+    int waited;
+
+    waited = 0;
+    while (!done) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out after %0d edges waiting for %s", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit partners_idle();
+    return partner[0].idle() && partner[1].idle() && sent[0] == null && sent[1] == null;
+  endfunction
+
+  task automatic wait_sent(int limit = 3000);
+    bit done;
+
+    done = partners_idle();
+    while (!done) begin
+      step();
+      limit--;
+      done = partners_idle();
+      if (limit == 0) begin
+        fail($sformatf("link partners still hold %0d and %0d beats", partner[0].waiting.size(), partner[1].waiting.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dispatched(int count, int limit = 2000);
+    while (model.loads < count) begin
+      step();
+      limit--;
+      if (limit == 0) begin
+        fail($sformatf("only %0d of %0d loads dispatched (disp_ready %b, tail %0d)", model.loads, count, disp_ready_seen, model.tail));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_releases(longint count, int limit = 2000);
+    while (model.releases < count) begin
+      step();
+      limit--;
+      if (limit == 0) begin
+        fail($sformatf("only %0d of %0d releases seen, head 0x%02h", model.releases, count, model.head_tag()));
+        return;
+      end
+    end
+  endtask
+
+  // Everything dispatched is released and every credit is back with its partner
+  task automatic drain(int limit = 4000);
+    ready_mode = READY_HIGH;
+    auto_dispatch = 0;
+    while (!(disp_queue.size() == 0 && model.pending.size() == 0 && partners_idle() && core_edge - last_beat > 24
+             && partner[0].credits == 128 && partner[1].credits == 128)) begin
+      step();
+      limit--;
+      if (limit == 0) begin
+        fail($sformatf("drain timed out: %0d loads pending, head 0x%02h complete %0d, partners hold %0d/%0d beats and %0d/%0d credits",
+                       model.pending.size(), model.head_tag(), model.head_complete(core_edge, 0),
+                       partner[0].waiting.size(), partner[1].waiting.size(), partner[0].credits, partner[1].credits));
+        return;
+      end
+    end
+  endtask
+
+  task automatic dispatch(int length);
+    int target;
+
+    target = model.loads + disp_queue.size() + 1;
+    disp_queue.push_back(length);
+    wait_dispatched(target);
+  endtask
+
+  // RESETS
+  task automatic core_reset(real offset, int edges);
+    @(posedge clk);
+    #(offset);
+    rst_n = 0;
+    step(edges);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_credits(int limit = 400);
+    while (partner[0].credits < 128 || partner[1].credits < 128) begin
+      step();
+      limit--;
+      if (limit == 0) begin
+        fail($sformatf("initial credits: link partners hold %0d and %0d of 128", partner[0].credits, partner[1].credits));
+        return;
+      end
+    end
+  endtask
+
+  // rst_n falls just after time zero, so that the asynchronous clears see an edge
+  task automatic start_up();
+    #0.1;
+    rst_n = 0;
+    presetn = 0;
+    #40.0;
+    @(posedge pclk);
+    #(APB_DRIVE);
+    presetn = 1;
+    step();
+    rst_n = 1;
+    wait_credits();
+  endtask
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit aborted, input bit at_once = 0);
+    bit ready;
+    int waited;
+
+    rdata = 0;
+    error = 0;
+    aborted = 0;
+    apb_busy = 1;
+    if (!at_once) begin
+      @(posedge pclk);
+      #(APB_DRIVE);
+    end
+    apb_started = core_edge;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #(APB_DRIVE);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      ready = apb_pready;
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (ready)
+        break;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB access to 0x%03h not completed after 200 pclk cycles", address));
+        break;
+      end
+      #(APB_DRIVE);
+    end
+    apb_finished = core_edge;
+    #(APB_DRIVE);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_busy = 0;
+    if (!aborted && error && !write && rdata != 0)
+      fail($sformatf("APB read of 0x%03h with pslverr returned 0x%08h, not zero", address, rdata));
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] rdata);
+    bit error;
+    bit aborted;
+
+    apb_access(0, address, 0, rdata, error, aborted);
+    if (error || aborted)
+      fail($sformatf("APB read of 0x%03h: pslverr %0d, aborted %0d", address, error, aborted));
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] wdata);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    apb_access(1, address, wdata, rdata, error, aborted);
+    if (error || aborted)
+      fail($sformatf("APB write of 0x%08h to 0x%03h: pslverr %0d, aborted %0d", wdata, address, error, aborted));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] rdata;
+
+    apb_read(address, rdata);
+    if (rdata != expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, rdata, expected));
+  endtask
+
+  // An access that must end in pslverr and read zero
+  task automatic apb_refused(input bit write, input bit [11:0] address, input bit [31:0] wdata, input string what);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    apb_access(write, address, wdata, rdata, error, aborted);
+    if (!error || aborted || rdata != 0)
+      fail($sformatf("%s: %s of 0x%03h gave pslverr %0d, data 0x%08h, aborted %0d; expected pslverr and zero",
+                     what, write ? "write" : "read", address, error, rdata, aborted));
+  endtask
+
+  // COUNTERS
+  longint clear_started = 0;
+  longint clear_finished = 0;
+
+  task automatic clear_counters();
+    apb_write(COUNT_CLEAR, 1);
+    clear_started = apb_started;
+    clear_finished = apb_finished;
+    model.clear_counts();
+  endtask
+
+  // The counters against the bench's counts, with every load released
+  task automatic check_counters(string what);
+    bit [31:0] value;
+    longint low;
+    longint high;
+
+    apb_expect(FILLS0, model.fills[0], {what, ", FILLS0"});
+    apb_expect(FILLS1, model.fills[1], {what, ", FILLS1"});
+    apb_expect(RELEASES, model.releases, {what, ", RELEASES"});
+    apb_read(CYCLES, value);
+    low = apb_started - (clear_finished > release_edge ? clear_finished : release_edge) - 4;
+    high = apb_finished - (clear_started > release_edge ? clear_started : release_edge) + 4;
+    if (longint'(value) < low || longint'(value) > high)
+      fail($sformatf("%s: CYCLES reads %0d, expected %0d to %0d", what, value, low, high));
+    apb_expect(STATUS, model.status(), {what, ", STATUS"});
+  endtask
+
+  task automatic check_errors(bit [4:0] expected, string what);
+    bit [31:0] value;
+
+    apb_expect(ERROR, expected, what);
+    if (model.error != expected)
+      fail($sformatf("%s: the model predicts ERROR 0x%02h, the test 0x%02h", what, model.error, expected));
+    if (model.error_tag_known) begin
+      apb_read(ERROR_TAG, value);
+      if (value != model.error_tag)
+        fail($sformatf("%s: ERROR_TAG reads 0x%05h, expected 0x%05h", what, value, model.error_tag));
+    end
+  endtask
+
+  task automatic clear_errors(bit [31:0] mask);
+    apb_write(ERROR, mask);
+    model.clear_errors(mask);
+  endtask
+
+  // PACED LOADS
+  // One group at a time, each sent only after the previous one left, so that every fill lies
+  // in the caching window and is still in the store when its release reads it.
+  int hits [4];
+
+  task automatic paced_load(int length);
+    vlrb_load load;
+    longint count;
+
+    dispatch(length);
+    load = model.pending[model.pending.size() - 1];
+    for (int group = 0; group < load.groups(); group++) begin
+      count = model.releases + 1;
+      for (int quarter = 0; quarter < 4; quarter++)
+        if (load.present(group, quarter)) begin
+          queue_beat(quarter / 2, load, 4 * group + quarter, core_edge + 2 + quarter % 2);
+          hits[quarter]++;
+        end
+      wait_releases(count);
+      step(3);
+    end
+  endtask
+
+  // Every beat of a load sent while the lanes hold the head, then released
+  task automatic held_load(int window, int length);
+    vlrb_load load;
+
+    apb_write(CONFIG, window);
+    ready_mode = READY_LOW;
+    dispatch(length);
+    load = model.pending[model.pending.size() - 1];
+    for (int index = 0; index < 32; index++)
+      if (load.present(index / 4, index % 4))
+        queue_beat(index % 2, load, index, core_edge + 2);
+    wait_sent();
+    step(20);
+    drain();
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int group = 0; group < window && group < load.groups(); group++)
+        if (load.present(group, quarter))
+          hits[quarter]++;
+  endtask
+
+  task automatic check_hits(string what);
+    for (int quarter = 0; quarter < 4; quarter++)
+      apb_expect(RGS_HITS + 12'(4 * quarter), hits[quarter], $sformatf("%s, RGS_HITS%0d", what, quarter));
+  endtask
+
+  // Both links send a beat for one partition and bank at the same edge
+  function automatic void conflict(int quarter, longint at);
+    vlrb_load first;
+    vlrb_load second;
+    int first_index;
+    int second_index;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      first_index = unsent(quarter, bank, first);
+      if (first_index < 0)
+        continue;
+      first.queued[first_index] = 1;
+      second_index = unsent(quarter, bank, second);
+      first.queued[first_index] = 0;
+      if (second_index < 0)
+        continue;
+      queue_beat(0, first, first_index, at);
+      queue_beat(1, second, second_index, at);
+      return;
+    end
+    fail($sformatf("no two unsent quarters share a bank in partition %0d", quarter));
+  endfunction
+
+  // TESTS
+  task automatic run_workload();
+    bit [31:0] cycles_before;
+    bit [31:0] cycles_after;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    longint edge_before;
+    longint edge_after;
+    longint beats_before;
+    longint beats_after;
+    longint low;
+    longint high;
+    longint started;
+    longint finished;
+    longint window;
+    longint stalls;
+    real stall_pct;
+    real fills_per_cycle;
+
+    clear_counters();
+    traffic = STREAM;
+    ready_mode = READY_HIGH;
+    auto_length = 256;
+    auto_dispatch = 1;
+    step(300);
+
+    apb_read(CYCLES, cycles_before);
+    started = apb_started;
+    finished = apb_finished;
+    apb_read(STALLS, stalls_before);
+    edge_before = core_edge;
+    beats_before = model.fills[0] + model.fills[1];
+    step(1500);
+    apb_read(CYCLES, cycles_after);
+    low = apb_started - finished - 2;
+    high = apb_finished - started + 2;
+    apb_read(STALLS, stalls_after);
+    edge_after = core_edge;
+    beats_after = model.fills[0] + model.fills[1];
+    drain();
+
+    window = longint'(cycles_after - cycles_before);
+    stalls = longint'(stalls_after - stalls_before);
+    if (window < low || window > high)
+      fail($sformatf("CYCLES advanced by %0d over the window, expected %0d to %0d", window, low, high));
+    if (stalls > window)
+      fail("STALLS advanced faster than CYCLES");
+    stall_pct = 100.0 * real'(stalls) / real'(window);
+    fills_per_cycle = real'(beats_after - beats_before) / real'(edge_after - edge_before);
+    $display("FIGURE fill_stall_pct %0.3f", stall_pct);
+    $display("FIGURE fills_per_cycle %0.4f", fills_per_cycle);
+    check_counters("workload");
+    check_errors(0, "workload");
+  endtask
+
+  task automatic run_random();
+    traffic = SCATTER;
+    scatter_spread = 48;
+    partner[0].window = 24;
+    partner[1].window = 24;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    ready_hold = 12;
+    auto_length = 0;
+    auto_dispatch = 1;
+    wait_dispatched(50, 3000);
+    auto_dispatch = 0;
+
+    // Every head complete and held, then lane_ready alone decides each release
+    ready_mode = READY_LOW;
+    wait_sent();
+    step(40);
+    exact = 1;
+    ready_rose = 0;
+    first_release_gap = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    ready_hold = 4;
+    for (int waited = 0; waited < 1500 && model.pending.size() != 0; waited++)
+      step();
+    exact = 0;
+    drain();
+    if (first_release_gap != 0)
+      $display("FIGURE ready_to_lane_cycles %0d", first_release_gap);
+    check_counters("random");
+    check_errors(0, "random");
+  endtask
+
+  task automatic run_lengths();
+    int lengths [$];
+    int swap;
+    int index;
+
+    // A single beat on an idle block
+    ready_mode = READY_HIGH;
+    dispatch(1);
+    queue_beat(0, model.pending[0], 0, core_edge + 4);
+    wait_releases(1);
+    if (model.latency != 9)
+      fail($sformatf("a head-completing beat reached the lanes after %0d edges, expected 9", model.latency));
+    $display("FIGURE fill_to_lane_cycles %0d", model.latency);
+
+    for (int length = 1; length <= 256; length++)
+      lengths.push_back(length);
+    for (int position = lengths.size() - 1; position > 0; position--) begin
+      index = $urandom_range(position);
+      swap = lengths[index];
+      lengths[index] = lengths[position];
+      lengths[position] = swap;
+    end
+    traffic = SCATTER;
+    scatter_spread = 24;
+    partner[0].window = 16;
+    partner[1].window = 16;
+
+    // All 32 slots taken while the lanes hold the head, then mostly ready
+    ready_mode = READY_LOW;
+    foreach (lengths[position])
+      disp_queue.push_back(lengths[position]);
+    wait_dispatched(33);
+    step(100);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    ready_hold = 6;
+    wait_dispatched(200, 4000);
+    ready_mode = READY_LOW;
+    step(120);
+    ready_mode = READY_RANDOM;
+    wait_dispatched(257, 4000);
+    drain(6000);
+    if (most_in_flight != 32)
+      fail($sformatf("at most %0d slots were in flight, expected 32", most_in_flight));
+    check_counters("lengths");
+    check_errors(0, "lengths");
+  endtask
+
+  task automatic run_credits();
+    vlrb_load load;
+    int index;
+    longint base;
+    int target;
+    int burst;
+
+    // An idle partner keeps exactly its 128 credits
+    ready_mode = READY_HIGH;
+    step(100);
+    if (partner[0].credits != 128 || partner[1].credits != 128)
+      fail($sformatf("idle partners hold %0d and %0d credits", partner[0].credits, partner[1].credits));
+
+    // Exhaustion: both links on one partition and bank, so each drains half a beat a cycle
+    for (int count = 0; count < 32; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(32);
+    queue_hammer(core_edge + 2);
+    wait_sent(4000);
+    if (partner[0].starved == 0 || partner[1].starved == 0)
+      fail($sformatf("the links never ran out of credits (%0d and %0d starved edges)", partner[0].starved, partner[1].starved));
+    drain();
+
+    // Backlogs behind a blocked partition that drain while single beats follow closely, so
+    // that a beat arrives just as the last queued one is read. No beat may bypass it.
+    traffic = BY_HAND;
+    ready_mode = READY_LOW;
+    target = model.loads + 32;
+    for (int count = 0; count < 32; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(target);
+    for (int trial = 0; trial < 20; trial++) begin
+      base = core_edge + 4;
+      burst = 6 + 2 * (trial % 5);
+      for (int pair = 0; pair < burst; pair++)
+        conflict(1 + trial % 2, base + pair);
+      base += burst + trial % 3;
+      for (int single = 0; single < 10; single++) begin
+        index = unsent(trial % 2 == 0 ? 3 : 0, single % 4, load);
+        if (index >= 0)
+          queue_beat(0, load, index, base);
+        base += 1 + $urandom_range(2);
+      end
+      wait_sent();
+      step(6);
+    end
+    queue_rest(core_edge + 2);
+    drain();
+    check_counters("credits");
+    check_errors(0, "credits");
+
+    // A partner that keeps 40 credits across a core reset: its beats meet no credit and are dropped
+    core_reset(period_ns * 0.3, 4);
+    partner[1].credits = 40;
+    disp_queue.push_back(64);
+    wait_dispatched(1);
+    load = model.pending[0];
+    for (index = 0; index < 4; index++)
+      queue_beat(1, load, index, core_edge + 2 + index);
+    while (since_release() < 15)
+      step();
+    partner[1].credits = 0;
+    partner[1].waiting.delete();
+    if (model.error[vlrb_model::NO_CREDIT] == 0)
+      fail("no beat was sent without credit after the reset");
+    step(20);
+    check_errors(5'b01000, "beats from credits kept across a core reset");
+    clear_errors(32'h1F);
+    for (index = 0; index < 32; index++)
+      if (load.present(index / 4, index % 4) && !load.arrived[index])
+        queue_beat(index % 2, load, index, core_edge + 2);
+    drain();
+    check_errors(0, "after the dropped beats were sent again");
+  endtask
+
+  task automatic run_conflicts();
+    vlrb_load load;
+    longint at;
+    int target;
+    int windows [6] = '{12, 31, 2, 1, 0, 12};
+
+    // Alternating priority: the loser of a conflict is written a cycle late, so a group that it
+    // completes reaches the lanes after 10 edges instead of 9. Port 0 wins first after reset.
+    ready_mode = READY_HIGH;
+    dispatch(256);
+    load = model.pending[0];
+    for (int group = 0; group < 4; group++) begin
+      for (int quarter = 1; quarter < 4; quarter++)
+        queue_beat(0, load, 4 * group + quarter, core_edge + 2 + quarter);
+      wait_sent();
+      step(12);
+      at = core_edge + 3;
+      if (group < 3) begin
+        queue_beat(0, load, 4 * group, at);
+        queue_beat(1, load, 4 * (group + 4), at);
+      end else begin
+        queue_beat(0, load, 4 * (group + 4), at);
+        queue_beat(1, load, 4 * group, at);
+      end
+      wait_releases(group + 1);
+      if (model.latency != (group == 1 ? 10 : 9))
+        fail($sformatf("group %0d, completed by port %0d in conflict %0d, left after %0d edges, expected %0d",
+                       group, group < 3 ? 0 : 1, group + 1, model.latency, group == 1 ? 10 : 9));
+    end
+    queue_rest(core_edge + 2);
+    drain();
+
+    // Isolated conflicts with the lanes held: each costs exactly one stall cycle
+    ready_mode = READY_LOW;
+    dispatch(256);
+    dispatch(256);
+    step(10);
+    clear_counters();
+    for (int event_count = 0; event_count < 6; event_count++) begin
+      conflict(event_count % 4, core_edge + 3);
+      wait_sent();
+      step(12);
+    end
+    apb_expect(STALLS, 6, "six isolated bank conflicts");
+    queue_rest(core_edge + 2);
+    drain();
+
+    // Sustained conflicts on one partition
+    target = model.loads + 6;
+    for (int count = 0; count < 6; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(target);
+    queue_hammer(core_edge + 2);
+    drain();
+
+    // Unit stride with link 1 lagging link 0, over several caching windows
+    traffic = HALVES;
+    for (int trial = 0; trial < 6; trial++) begin
+      apb_write(CONFIG, windows[trial]);
+      halves_lag = trial == 5 ? 1 : 2;
+      for (int count = 0; count < 5; count++)
+        disp_queue.push_back(count == 4 ? 200 : 256);
+      drain();
+    end
+    halves_lag = 3;
+    for (int count = 0; count < 5; count++)
+      disp_queue.push_back(256);
+    drain();
+
+    // Slot reuse: a long load, 31 loads of one quarter each, then the same slot again, whose
+    // groups arrive first outside the caching window and then inside it
+    traffic = BY_HAND;
+    apb_write(CONFIG, WINDOW_RESET);
+    for (int in_window = 0; in_window < 2; in_window++) begin
+      ready_mode = READY_HIGH;
+      paced_load(256);
+      ready_mode = READY_LOW;
+      target = model.loads + 32;
+      for (int count = 0; count < 31; count++)
+        disp_queue.push_back(8);
+      disp_queue.push_back(256);
+      wait_dispatched(target);
+      load = model.pending[model.pending.size() - 1];
+      if (!in_window) begin
+        for (int index = 0; index < 32; index++)
+          queue_beat(index % 2, load, index, core_edge + 2);
+        wait_sent();
+        step(12);
+        queue_rest(core_edge + 2);
+      end else begin
+        for (int index = 0; index < 32; index++)
+          load.queued[index] = 1;
+        queue_rest(core_edge + 2);
+        for (int index = 0; index < 32; index++)
+          load.queued[index] = 0;
+        ready_mode = READY_HIGH;
+        for (int waited = 0; model.pending.size() > 1; waited++) begin
+          step();
+          if (waited > 1000) begin
+            fail("the short loads were not released");
+            break;
+          end
+        end
+        step(4);
+        queue_rest(core_edge + 2);
+      end
+      drain();
+    end
+    check_errors(0, "conflicts");
+  endtask
+
+  task automatic run_illegal();
+    vlrb_load load;
+
+    ready_mode = READY_HIGH;
+    check_errors(0, "after reset");
+    dispatch(100);
+    load = model.pending[0];
+
+    // Unallocated slot, then a second error that must not replace ERROR_TAG
+    queue_raw(1, {5'd9, 3'd2, 2'd1}, core_edge + 2);
+    step(20);
+    queue_raw(0, {5'd10, 3'd0, 2'd0}, core_edge + 2);
+    step(20);
+    check_errors(5'b00001, "beats for unallocated slots");
+    clear_errors(32'h1);
+    check_errors(0, "ERROR cleared by writing one");
+
+    // Past the length of 100 elements
+    queue_raw(0, {5'd0, 3'd3, 2'd1}, core_edge + 2);
+    step(20);
+    queue_raw(1, {5'd0, 3'd5, 2'd0}, core_edge + 2);
+    step(20);
+    check_errors(5'b00010, "beats past the slot's length");
+    clear_errors(32'h2);
+
+    // Bad dispatch lengths are taken as 256
+    dispatch(0);
+    step(10);
+    check_errors(5'b10000, "dispatch length 0");
+    clear_errors(32'h10);
+    dispatch(300);
+    queue_raw(1, {5'd20, 3'd1, 2'd3}, core_edge + 2);
+    step(20);
+    check_errors(5'b10001, "dispatch length 300, then an unallocated beat");
+    clear_errors(32'h10);
+    check_errors(5'b00001, "BAD_LENGTH cleared alone");
+    clear_errors(32'h0);
+    check_errors(5'b00001, "writing zero clears nothing");
+    clear_errors(32'hFFFF_FFFF);
+
+    // Duplicate quarter, kept out of the recent-group store
+    apb_write(CONFIG, 0);
+    queue_beat(0, load, 1, core_edge + 2);
+    step(12);
+    queue_beat(1, load, 1, core_edge + 2);
+    step(20);
+    check_errors(5'b00100, "a quarter sent twice");
+    clear_errors(32'h4);
+    queue_rest(core_edge + 2);
+    drain();
+    apb_write(CONFIG, WINDOW_RESET);
+    check_counters("illegal");
+
+    // Beats before the block has returned any credit
+    core_reset(period_ns * 0.6, 5);
+    disp_queue.push_back(32);
+    wait_dispatched(1);
+    load = model.pending[0];
+    if (since_release() > 11)
+      fail("the dispatch after the reset came too late to send beats before the first credit");
+    queue_raw(1, load.tag(2), core_edge + 2, 1);
+    queue_raw(1, load.tag(1), core_edge + 3, 1);
+    step(34);
+    check_errors(5'b01000, "beats without credit");
+    clear_errors(32'h8);
+    queue_rest(core_edge + 2);
+    drain();
+    check_counters("no credit");
+  endtask
+
+  task automatic run_apb();
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit [11:0] unmapped [9] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h050, 12'h0FC, 12'h400, 12'hFFC};
+    bit [31:0] patterns [5] = '{32'h0, 32'hFFFF_FFFF, 32'h15, 32'h0A, 32'h1F};
+
+    apb_expect(ID, ID_VALUE, "ID");
+    apb_expect(CONFIG, WINDOW_RESET, "CONFIG after reset");
+    apb_expect(STATUS, model.status(), "STATUS after reset");
+    apb_expect(ERROR, 0, "ERROR after reset");
+    apb_expect(COUNT_CLEAR, 0, "COUNT_CLEAR reads zero");
+
+    foreach (patterns[position]) begin
+      apb_write(CONFIG, patterns[position]);
+      apb_expect(CONFIG, patterns[position] & 32'h1F, "CONFIG written");
+    end
+    apb_write(CONFIG, WINDOW_RESET);
+
+    // Read-only registers ignore writes without error
+    apb_write(ID, 32'h0);
+    apb_expect(ID, ID_VALUE, "ID after a write");
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_expect(STATUS, model.status(), "STATUS after a write");
+    apb_write(ERROR_TAG, 32'hFFFF_FFFF);
+    apb_read(CYCLES, previous);
+    apb_write(CYCLES, 32'h0);
+    apb_read(CYCLES, value);
+    if (value <= previous)
+      fail($sformatf("CYCLES went from %0d to %0d after a write", previous, value));
+
+    // Unmapped addresses
+    foreach (unmapped[position]) begin
+      apb_refused(0, unmapped[position], 0, "unmapped address");
+      apb_refused(1, unmapped[position], 32'hFFFF_FFFF, "unmapped address");
+    end
+    apb_expect(CONFIG, WINDOW_RESET, "CONFIG after writes to unmapped addresses");
+    apb_expect(ERROR, 0, "ERROR after writes to unmapped addresses");
+    apb_read(CYCLES, value);
+    if (value <= previous)
+      fail("CYCLES cleared by a write to an unmapped address");
+
+    // STATUS with loads in flight
+    ready_mode = READY_LOW;
+    dispatch(256);
+    dispatch(40);
+    dispatch(100);
+    for (int index = 0; index < 8; index++)
+      queue_beat(index % 2, model.pending[0], index, core_edge + 2);
+    wait_sent();
+    step(12);
+    apb_expect(STATUS, model.status(), "STATUS with three loads, head held");
+    ready_mode = READY_HIGH;
+    wait_releases(2);
+    ready_mode = READY_LOW;
+    step(12);
+    apb_expect(STATUS, model.status(), "STATUS with the head at group 2");
+    queue_rest(core_edge + 2);
+    drain();
+    apb_expect(STATUS, model.status(), "STATUS when idle");
+
+    // ERROR write-one-to-clear
+    dispatch(50);
+    queue_raw(0, {5'd30, 3'd0, 2'd0}, core_edge + 2);
+    step(20);
+    queue_raw(1, {model.pending[0].slot[4:0], 3'd2, 2'd0}, core_edge + 2);
+    step(20);
+    check_errors(5'b00011, "two link errors");
+    clear_errors(32'h1);
+    check_errors(5'b00010, "one bit cleared");
+    clear_errors(32'h0);
+    check_errors(5'b00010, "no bit cleared");
+    clear_errors(32'hFFFF_FFFF);
+    check_errors(0, "all cleared");
+    queue_rest(core_edge + 2);
+    drain();
+
+    // Counters: conflicts outside the caching window, then paced loads that hit the store
+    clear_counters();
+    hits = '{0, 0, 0, 0};
+    apb_write(CONFIG, 0);
+    ready_mode = READY_LOW;
+    dispatch(256);
+    for (int event_count = 0; event_count < 3; event_count++) begin
+      conflict(event_count + 1, core_edge + 3);
+      wait_sent();
+      step(12);
+    end
+    queue_rest(core_edge + 2);
+    wait_sent();
+    step(20);
+    drain();
+    apb_write(CONFIG, WINDOW_RESET);
+    paced_load(256);
+    paced_load(72);
+    drain();
+    apb_expect(STALLS, 3, "three isolated bank conflicts");
+    check_hits("paced loads");
+    check_counters("apb");
+
+    // COUNT_CLEAR acts on bit 0 alone
+    apb_write(COUNT_CLEAR, 32'hFFFF_FFFE);
+    check_counters("COUNT_CLEAR without bit 0");
+    check_hits("COUNT_CLEAR without bit 0");
+    clear_counters();
+    hits = '{0, 0, 0, 0};
+    check_counters("COUNT_CLEAR");
+    check_hits("COUNT_CLEAR");
+    apb_expect(STALLS, 0, "STALLS after COUNT_CLEAR");
+
+    // Back-to-back accesses
+    for (int count = 0; count < 4; count++) begin
+      apb_write(CONFIG, count + 3);
+      apb_expect(CONFIG, count + 3, "back-to-back accesses");
+    end
+    apb_write(CONFIG, WINDOW_RESET);
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    int target;
+
+    apb_write(CONFIG, 5);
+
+    // Mid-traffic in the first load: beats of slot 0 are in the crossbar registers when rst_n
+    // falls, and slot 0 is taken again at once. None of them may reach the new load.
+    traffic = STREAM;
+    ready_mode = READY_HIGH;
+    dispatch(256);
+    step(12);
+    @(posedge clk);
+    #(period_ns * 0.7);
+    rst_n = 0;
+    disp_queue.push_back(256);
+    step(4);
+    rst_n = 1;
+    drain();
+    apb_expect(CONFIG, WINDOW_RESET, "CONFIG after a core reset alone");
+    check_errors(0, "after a core reset in the first load");
+    apb_write(CONFIG, 5);
+
+    // Mid-traffic, with the links backed up behind a partition whose fill ports are full
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    ready_hold = 4;
+    for (int count = 0; count < 12; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(12);
+    queue_hammer(core_edge + 2);
+    step(120);
+    disp_queue.delete();
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 0;
+    disp_queue.push_back(256);
+    disp_queue.push_back(24);
+    step(10);
+    rst_n = 1;
+
+    // An access in the first pclk cycle after the release; a refused one reads zero
+    partner[1].counting_from = 17;
+    apb_access(0, CONFIG, 0, value, error, aborted, 1);
+    if (aborted || (!error && value != WINDOW_RESET))
+      fail($sformatf("first access after a core reset: pslverr %0d, data 0x%08h, aborted %0d", error, value, aborted));
+    wait_credits();
+    apb_expect(CONFIG, WINDOW_RESET, "CONFIG after a core reset alone");
+    apb_read(CYCLES, value);
+    if (value > apb_finished - release_edge + 4)
+      fail($sformatf("CYCLES reads %0d, %0d edges after a core reset", value, apb_finished - release_edge));
+    if (model.loads != 2)
+      fail($sformatf("%0d loads dispatched after the reset, expected 2", model.loads));
+
+    traffic = SCATTER;
+    scatter_spread = 16;
+    queue_rest(core_edge + 2);
+    for (int count = 0; count < 20; count++)
+      disp_queue.push_back(random_length());
+    drain();
+    check_errors(0, "after a core reset in mid-traffic");
+    check_counters("core reset");
+
+    // rst_n falls just before an edge at which a dispatch and a credit pulse would complete
+    core_reset(period_ns * 0.5, 4);
+    while (since_release() < 25)
+      step();
+    disp_queue.push_back(64);
+    #(period_ns * 0.375);
+    while (!(disp_valid && disp_ready && credit != 0)) begin
+      if (disp_queue.size() == 0)
+        disp_queue.push_back(64);
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if (since_release() > 200) begin
+        fail("no edge found with a dispatch and a credit pulse");
+        break;
+      end
+    end
+    #(period_ns * 0.5 - 0.05);
+    rst_n = 0;
+    step(3);
+    rst_n = 1;
+    wait_credits();
+
+    // rst_n falls just before an edge with a release on the lanes
+    ready_mode = READY_HIGH;
+    traffic = STREAM;
+    for (int count = 0; count < 4; count++)
+      disp_queue.push_back(256);
+    #(period_ns * 0.375);
+    while (!(lane_valid != 0 && credit != 0)) begin
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if (since_release() > 600) begin
+        fail("no edge found with a release and a credit pulse");
+        break;
+      end
+    end
+    #(period_ns * 0.5 - 0.05);
+    rst_n = 0;
+    step(3);
+    rst_n = 1;
+    wait_credits();
+
+    traffic = SCATTER;
+    for (int count = 0; count < 12; count++)
+      disp_queue.push_back(random_length());
+    drain();
+    check_errors(0, "after resets just before an edge");
+    check_counters("core reset, late");
+  endtask
+
+  task automatic run_apb_reset();
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit error;
+    bit aborted;
+    bit [31:0] written;
+
+    apb_write(CONFIG, 7);
+    traffic = SCATTER;
+    scatter_spread = 16;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    ready_hold = 4;
+    auto_length = 0;
+    auto_dispatch = 1;
+    step(100);
+
+    // presetn alone, with no access in flight: the core keeps its registers and counts on
+    apb_read(CYCLES, previous);
+    @(posedge pclk);
+    #(2.2);
+    presetn = 0;
+    repeat (3) @(posedge pclk);
+    #(APB_DRIVE);
+    presetn = 1;
+    apb_expect(CONFIG, 7, "CONFIG after presetn alone");
+    apb_read(CYCLES, value);
+    if (value <= previous)
+      fail($sformatf("CYCLES went from %0d to %0d across presetn", previous, value));
+
+    // presetn just before a pclk edge during a write, then an access in the first cycle after
+    written = 9;
+    fork
+      apb_access(1, CONFIG, written, value, error, aborted);
+    join_none
+    wait (apb_penable);
+    #(PCLK_PERIOD - APB_DRIVE - 0.1);
+    presetn = 0;
+    wait (!apb_busy);
+    if (!aborted)
+      fail("the write was not cut off by presetn");
+    repeat (2) @(posedge pclk);
+    #(APB_DRIVE);
+    presetn = 1;
+    apb_access(0, CONFIG, 0, value, error, aborted, 1);
+    if (error || aborted || (value != 7 && value != written))
+      fail($sformatf("first access after presetn: pslverr %0d, aborted %0d, CONFIG 0x%08h (7 or 9 expected)", error, aborted, value));
+    apb_write(CONFIG, 10);
+    apb_expect(CONFIG, 10, "CONFIG written after presetn");
+
+    // Accesses while the core is in reset are refused and change nothing
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    apb_refused(0, ID, 0, "read during a core reset");
+    apb_refused(1, CONFIG, 3, "write during a core reset");
+    step();
+    rst_n = 1;
+    step(160);
+    step(20);
+    apb_expect(CONFIG, WINDOW_RESET, "CONFIG after a write during a core reset");
+
+    // An access that meets a core reset
+    fork
+      apb_access(0, ID, 0, value, error, aborted);
+    join_none
+    wait (apb_penable);
+    #(3.0);
+    rst_n = 0;
+    wait (!apb_busy);
+    if (aborted || (error && value != 0) || (!error && value != ID_VALUE))
+      fail($sformatf("read meeting a core reset: pslverr %0d, data 0x%08h, aborted %0d", error, value, aborted));
+    step(4);
+    rst_n = 1;
+    step(160);
+    apb_expect(ID, ID_VALUE, "ID after the core reset");
+
+    step(200);
+    drain();
+    check_errors(0, "apb_reset");
+    check_counters("apb_reset");
+  endtask
+
+  task automatic run_mixed();
+    // Mixed lengths at random
+    traffic = SCATTER;
+    scatter_spread = 32;
+    partner[0].window = 8;
+    partner[1].window = 8;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ready_hold = 8;
+    auto_length = 0;
+    auto_dispatch = 1;
+    wait_dispatched(60, 3000);
+    drain();
+    check_errors(0, "mixed");
+
+    // A run of one-quarter loads, which only partition 0 sees, then longer loads: every
+    // partition must still cache them, since each gets the release head
+    traffic = BY_HAND;
+    ready_mode = READY_HIGH;
+    clear_counters();
+    hits = '{0, 0, 0, 0};
+    for (int count = 0; count < 12; count++)
+      paced_load(8);
+    paced_load(256);
+    paced_load(77);
+
+    // Window edges: only groups less than the window ahead of the head are cached
+    held_load(1, 256);
+    held_load(2, 256);
+    held_load(0, 256);
+    apb_write(CONFIG, WINDOW_RESET);
+    drain();
+    check_hits("paced and held loads");
+    check_counters("mixed");
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    partner[0] = new(0);
+    partner[1] = new(1);
+    sent[0] = null;
+    sent[1] = null;
+    hits = '{0, 0, 0, 0};
+    for (int index = 0; index < 64; index++)
+      ready_history[index] = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.676;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    drive_ns = period_ns * 0.25;
+    clocks_on = 1;
+
+    start_up();
+    case (test)
+      "workload": run_workload();
+      "random": run_random();
+      "lengths": run_lengths();
+      "credits": run_credits();
+      "conflicts": run_conflicts();
+      "illegal": run_illegal();
+      "apb": run_apb();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "mixed": run_mixed();
+      default: fail({"unknown test ", test});
+    endcase
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
