@@ -332,12 +332,23 @@ module vlrb_tb;
         sent[link] = partner[link].next(core_edge + 1);
     end
 
-    rsp0_valid = sent[0] != null;
-    rsp0_tag = sent[0] != null ? sent[0].tag : 10'd0;
-    rsp0_data = sent[0] != null ? sent[0].data : 512'd0;
-    rsp1_valid = sent[1] != null;
-    rsp1_tag = sent[1] != null ? sent[1].tag : 10'd0;
-    rsp1_data = sent[1] != null ? sent[1].data : 512'd0;
+    // Plain ifs, because coverage builds evaluate both arms of a ?: on a null handle
+    rsp0_valid = 1'b0;
+    rsp0_tag = 10'd0;
+    rsp0_data = 512'd0;
+    rsp1_valid = 1'b0;
+    rsp1_tag = 10'd0;
+    rsp1_data = 512'd0;
+    if (sent[0] != null) begin
+      rsp0_valid = 1'b1;
+      rsp0_tag = sent[0].tag;
+      rsp0_data = sent[0].data;
+    end
+    if (sent[1] != null) begin
+      rsp1_valid = 1'b1;
+      rsp1_tag = sent[1].tag;
+      rsp1_data = sent[1].data;
+    end
 
     // Sequencer
     if (auto_dispatch && disp_queue.size() == 0)
