@@ -27,83 +27,71 @@ module fill_arb (
   output logic [3:0][511:0]     bank_wdata,
 
   // RGS WRITE
-  output logic [1:0]            cache_valid,   // head written to its bank and inside the window
+  output logic [1:0]            cache_valid,   // new buffer head inside the caching window
   output logic [1:0][7:0]       cache_tag,
   output logic [1:0][511:0]     cache_data,
 
   output logic                  stat_stall
 );
 
+  logic [7:0]             head_pointer;         // release head, registered at the south edge
+  logic [4:0]             window;
   logic [1:0]             head_valid;
-  logic [1:0][7:0]        head_tag;             // registered copy of the head entry's tag
+  logic [1:0][7:0]        head_tag;
   logic [1:0][3:0]        head_bank;            // one-hot
   logic [1:0][5:0]        head_row;
   logic [1:0][511:0]      head_data;
   logic [1:0]             head_near;
+  logic [1:0]             head_new;             // first cycle at the head
   logic [1:0][3:0]        wants;
   logic [1:0]             blocked;
   logic [1:0]             grant;
   logic                   conflict;
   logic                   port1_first;          // port 1 wins the next two-port conflict
-  logic [1:0]             done_valid_q;
-  logic [1:0][1:0][7:0]   stored_tag;           // port, entry
-  logic [1:0][1:0][511:0] stored_data;
+
+  // RELEASE HEAD AND WINDOW
+  always_ff @(posedge clk) begin
+    head_pointer <= rel_head;
+    window <= cfg_rgs_window;
+  end
 
   // PORT BUFFERS
+  // The head and the second beat have their own entries, and a beat moves from the
+  // second entry into the head when the head leaves, so that the head's tag, bank and
+  // data all come straight from flops.
   for (genvar port = 0; port < 2; port++) begin : buffer
-    logic       head_held;
-    logic       head_held_d;
-    logic       second_held;
-    logic       second_held_d;
-    logic       write_pointer;
-    logic       read_pointer;
-    logic       ready_q;
-    logic       push;
-    logic       pop;
-    logic       head_from_fill;
-    logic [7:0] head_tag_d;
-    logic [7:0] head_tag_q;
-    logic [3:0] head_bank_d;
-    logic [3:0] head_bank_q;
-    logic [3:0] fill_bank;
-    logic [3:0] second_bank;
-    logic [7:0] second_tag;
-    logic [7:0] distance;
+    logic         head_held;
+    logic         head_held_d;
+    logic         second_held;
+    logic         second_held_d;
+    logic         ready_q;
+    logic         push;
+    logic         pop;
+    logic         head_load;
+    logic         second_load;
+    logic         head_clk;
+    logic         second_clk;
+    logic [7:0]   distance;
+    logic         fill_near;
+    logic [7:0]   second_tag;
+    logic         second_near;
+    logic [511:0] second_data;
+    logic [7:0]   head_tag_q;
+    logic [3:0]   head_bank_q;
+    logic         head_near_q;
+    logic [511:0] head_data_q;
 
-    assign fill_ready[port] = ready_q & rst_n;
-    assign push = fill_valid[port] & fill_ready[port];
+    assign fill_ready[port] = ready_q;
+    assign push = fill_valid[port] & ready_q;
     assign pop = grant[port];
 
-    for (genvar index = 0; index < 2; index++) begin : entry
-      logic         load;
-      logic         entry_clk;
-      logic [7:0]   tag;
-      logic [511:0] data;
-
-      assign load = push & (write_pointer == 1'(index));
-
-      vlrb_clock_gate u_gate (
-        .clk     (clk),
-        .en      (load),
-        .rst_n   (rst_n),
-        .test_en (test_mode),
-        .gclk    (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        tag <= fill_tag[port];
-        data <= fill_data[port];
-      end
-
-      assign stored_tag[port][index] = tag;
-      assign stored_data[port][index] = data;
-    end
-
-    assign head_data[port] = stored_data[port][read_pointer];
+    // Caching window, decided as the beat comes in
+    assign distance = fill_tag[port] - head_pointer;
+    assign fill_near = distance < {3'b000, window};
 
     // OCCUPANCY
-    // The head and second entries are tracked by their own flags rather than by entry,
-    // so that the head's valid comes straight from a flop.
+    assign head_load = (push & (~head_held | (pop & ~second_held))) | (pop & second_held);
+    assign second_load = push & head_held & (~pop | second_held);
     assign head_held_d = (head_held & ~pop) | second_held | push;
     assign second_held_d = head_held & ((~pop & (second_held | push)) | (pop & second_held & push));
 
@@ -112,53 +100,61 @@ module fill_arb (
       if (!rst_n) begin
         head_held <= 1'b0;
         second_held <= 1'b0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
-        ready_q <= 1'b1;
+        head_new[port] <= 1'b0;
+        ready_q <= 1'b0;
       end else begin
         head_held <= head_held_d;
         second_held <= second_held_d;
-        write_pointer <= write_pointer ^ push;
-        read_pointer <= read_pointer ^ pop;
+        head_new[port] <= head_load;
         ready_q <= ~(head_held_d & second_held_d);
       end
     end
 
-    // HEAD TAG AND BANK
-    // The head's tag and one-hot bank are kept in their own flops, so that arbitration
-    // does not wait for the entry select, whose pointer also drives the data mux.
-    // Bank hash, bank = group[1:0] ^ slot[1:0] and row = {slot, group[2]}
-    assign second_tag = stored_tag[port][~read_pointer];
-    assign fill_bank = 4'b0001 << (fill_tag[port][1:0] ^ fill_tag[port][4:3]);
-    assign second_bank = 4'b0001 << (second_tag[1:0] ^ second_tag[4:3]);
-    assign head_from_fill = push & ~second_held & (pop | ~head_held);
+    // SECOND ENTRY
+    vlrb_clock_gate u_second_gate (
+      .clk     (clk),
+      .en      (second_load),
+      .rst_n   (rst_n),
+      .test_en (test_mode),
+      .gclk    (second_clk)
+    );
 
-    always_comb begin
-      if (head_from_fill) begin
-        head_tag_d = fill_tag[port];
-        head_bank_d = fill_bank;
-      end else if (pop) begin
-        head_tag_d = second_tag;
-        head_bank_d = second_bank;
-      end else begin
-        head_tag_d = head_tag_q;
-        head_bank_d = head_bank_q;
-      end
+    always_ff @(posedge second_clk) begin
+      second_tag <= fill_tag[port];
+      second_near <= fill_near;
+      second_data <= fill_data[port];
     end
 
-    always_ff @(posedge clk) begin
-      head_tag_q <= head_tag_d;
-      head_bank_q <= head_bank_d;
+    // HEAD ENTRY
+    vlrb_clock_gate u_head_gate (
+      .clk     (clk),
+      .en      (head_load),
+      .rst_n   (rst_n),
+      .test_en (test_mode),
+      .gclk    (head_clk)
+    );
+
+    // Bank hash, bank = group[1:0] ^ slot[1:0] and row = {slot, group[2]}
+    always_ff @(posedge head_clk) begin
+      if (second_held) begin
+        head_tag_q <= second_tag;
+        head_bank_q <= 4'b0001 << (second_tag[1:0] ^ second_tag[4:3]);
+        head_near_q <= second_near;
+        head_data_q <= second_data;
+      end else begin
+        head_tag_q <= fill_tag[port];
+        head_bank_q <= 4'b0001 << (fill_tag[port][1:0] ^ fill_tag[port][4:3]);
+        head_near_q <= fill_near;
+        head_data_q <= fill_data[port];
+      end
     end
 
     assign head_valid[port] = head_held;
     assign head_tag[port] = head_tag_q;
     assign head_bank[port] = head_bank_q;
     assign head_row[port] = head_tag_q[7:2];
-
-    // RGS window
-    assign distance = head_tag[port] - rel_head;
-    assign head_near[port] = distance < {3'b000, cfg_rgs_window};
+    assign head_near[port] = head_near_q;
+    assign head_data[port] = head_data_q;
   end
 
   // ARBITRATION
@@ -183,19 +179,21 @@ module fill_arb (
   end
 
   // RGS WRITE
-  assign cache_valid = grant & head_near;
+  // A beat is copied into the RGS in its first cycle at the head, whether or not it wins
+  // its bank. Its release only comes after its done report, so the copy is never late.
+  assign cache_valid = head_new & head_near;
   assign cache_tag = head_tag;
   assign cache_data = head_data;
 
   // FILL REPORTS AND STATUS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid_q <= 2'b00;
+      done_valid <= 2'b00;
       done_tag <= '0;
       port1_first <= 1'b0;
       stat_stall <= 1'b0;
     end else begin
-      done_valid_q <= grant;
+      done_valid <= grant;
       if (grant[0])
         done_tag[0] <= head_tag[0];
       if (grant[1])
@@ -205,7 +203,5 @@ module fill_arb (
       stat_stall <= |(head_valid & ~grant);
     end
   end
-
-  assign done_valid = done_valid_q & {2{rst_n}};
 
 endmodule

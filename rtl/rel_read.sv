@@ -11,8 +11,8 @@ module rel_read (
   input  logic [5:0]            rel_row,
 
   // RGS LOOKUP
-  output logic [7:0]            lookup_tag_next,
   output logic                  lookup_valid,
+  output logic [7:0]            lookup_tag,
   input  logic                  lookup_hit,
   input  logic [511:0]          lookup_data,
 
@@ -33,9 +33,8 @@ module rel_read (
   logic               release_valid;
   logic               release_last;
   logic [1:0]         release_bank;
-  logic [3:0]         release_bank_select;   // one-hot
+  logic [5:0]         release_row;
   logic [7:0]         release_tag;
-  logic [7:0]         release_tag_d;
   logic               stage_valid;
   logic               stage_last;
   logic [7:0]         stage_tag;
@@ -43,33 +42,27 @@ module rel_read (
   logic [1:0]         stage_bank;
   logic [511:0]       stage_data;
   logic [511:0]       lane_data_d;
-  logic               lane_valid_q;
+  logic [511:0]       lane_data_n;
   logic               lane_clk;
 
   // RELEASE REGISTER
+  // The release pins go straight into flops, with no reset, because they arrive late
+  // from across the strip. The top holds rel_valid low throughout its reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      release_valid <= 1'b0;
-    else
-      release_valid <= rel_valid;
+    release_valid <= rel_valid;
+    release_last <= rel_last;
+    release_bank <= rel_bank;
+    release_row <= rel_row;
   end
 
   // Tag from the inverse hash, group[1:0] = bank ^ slot[1:0]
-  assign release_tag_d = {rel_row, rel_bank ^ rel_row[2:1]};
-
-  always_ff @(posedge clk) begin
-    release_last <= rel_last;
-    release_bank <= rel_bank;
-    release_bank_select <= 4'b0001 << rel_bank;
-    release_tag <= release_tag_d;
-  end
+  assign release_tag = {release_row, release_bank ^ release_row[2:1]};
 
   // RGS LOOKUP AND BANK READ
-  assign lookup_tag_next = release_tag_d;
   assign lookup_valid = release_valid;
-  assign read_row = release_tag[7:2];
-
-  assign read_bank = release_bank_select & {4{release_valid & ~lookup_hit}};
+  assign lookup_tag = release_tag;
+  assign read_row = release_row;
+  assign read_bank = (4'b0001 << release_bank) & {4{release_valid & ~lookup_hit}};
 
   // READ STAGE
   always_ff @(posedge clk) begin
@@ -94,11 +87,11 @@ module rel_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid_q <= 1'b0;
+      lane_valid <= 1'b0;
       lane_last <= 1'b0;
       lane_tag <= '0;
     end else begin
-      lane_valid_q <= stage_valid;
+      lane_valid <= stage_valid;
       lane_last <= stage_valid & stage_last;
       if (stage_valid)
         lane_tag <= stage_tag;
@@ -113,11 +106,14 @@ module rel_read (
     .gclk    (lane_clk)
   );
 
+  // The register holds the complement because the scan flops have only an inverted
+  // output. The lane pins then leave the flops without an inverter.
   always_ff @(posedge lane_clk) begin
-    lane_data <= lane_data_d;
+    lane_data_n <= ~lane_data_d;
   end
 
-  assign lane_valid = lane_valid_q & rst_n;
+  assign lane_data = ~lane_data_n;
+
   assign stat_rgs_hit = stage_hit;
 
 endmodule

@@ -1,6 +1,6 @@
 // Recent-group store that serves release reads without a bank access.
 module rgs #(
-  parameter int RGS_DEPTH = 14
+  parameter int RGS_DEPTH = 16
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -12,9 +12,8 @@ module rgs #(
   input  logic [1:0][511:0] cache_data,
 
   // RELEASE LOOKUP
-  input  logic              lookup_valid_next,   // release register inputs, taken at the next edge
-  input  logic [7:0]        lookup_tag_next,
-  input  logic              lookup_valid,
+  input  logic              lookup_valid,   // release register
+  input  logic [7:0]        lookup_tag,
   output logic              lookup_hit,
   output logic [511:0]      lookup_data
 );
@@ -22,14 +21,8 @@ module rgs #(
   logic [RGS_DEPTH-1:0]        next_entry;       // one-hot FIFO write position
   logic [RGS_DEPTH-1:0]        next_entry_d;
   logic [RGS_DEPTH-1:0]        second_entry;
-  logic [RGS_DEPTH-1:0]        hit;
-  logic [RGS_DEPTH-1:0]        match_kept;
+  logic [RGS_DEPTH-1:0]        match;
   logic [RGS_DEPTH-1:0][511:0] hit_data;
-  logic [1:0]                  match_write;
-  logic                        kept_elsewhere;
-  logic                        kept_first;
-  logic                        kept_second;
-  logic                        lookup_hit_d;
 
   // WRITE POSITION
   // Two fills in one cycle take two consecutive entries, port 0 first.
@@ -59,9 +52,7 @@ module rgs #(
     logic         take_port1;
     logic         entry_clk;
     logic         valid;
-    logic         valid_d;
-    logic         match;             // valid and tag equal to the release register's
-    logic         match_d;
+    logic         hit;
     logic [7:0]   tag;
     logic [511:0] data;
 
@@ -81,51 +72,24 @@ module rgs #(
       data <= cache_data[take_port1];
     end
 
-    // A fill written at the edge that ends a hit keeps the entry valid.
-    assign valid_d = load | (valid & ~hit[index]);
-    assign match_kept[index] = valid & ~hit[index] & (tag == lookup_tag_next);
-    assign match_d = load ? match_write[take_port1] : match_kept[index];
+    // A hit clears the entry, and a fill written at the same edge keeps it valid.
+    assign match[index] = valid & (tag == lookup_tag);
+    assign hit = lookup_valid & match[index];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n)
         valid <= 1'b0;
-        match <= 1'b0;
-      end else begin
-        valid <= valid_d;
-        match <= match_d;
-      end
+      else
+        valid <= load | (valid & ~hit);
     end
 
     // Without a release the mux output is not used, so the select leaves out lookup_valid.
-    assign hit[index] = lookup_valid & match;
-    assign hit_data[index] = data & {512{match}};
+    assign hit_data[index] = data & {512{match[index]}};
   end
 
-  // TAG COMPARE
-  // Entries are compared with the next release one cycle early, so that the hit and the
-  // read mux select come from flops. The next hit is built from the entries that keep
-  // their tag and from the tags written at the edge, so that the late write decisions
-  // enter only its last gates.
-  assign match_write[0] = cache_tag[0] == lookup_tag_next;
-  assign match_write[1] = cache_tag[1] == lookup_tag_next;
-  assign kept_elsewhere = |(match_kept & ~next_entry & ~second_entry);
-  assign kept_first = |(match_kept & next_entry);
-  assign kept_second = |(match_kept & second_entry);
+  // TAG COMPARE AND READ MUX
+  assign lookup_hit = lookup_valid & |match;
 
-  assign lookup_hit_d = lookup_valid_next & (kept_elsewhere
-                                             | (kept_first & ~(cache_valid[0] | cache_valid[1]))
-                                             | (kept_second & ~(cache_valid[0] & cache_valid[1]))
-                                             | (cache_valid[0] & match_write[0])
-                                             | (cache_valid[1] & match_write[1]));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      lookup_hit <= 1'b0;
-    else
-      lookup_hit <= lookup_hit_d;
-  end
-
-  // READ MUX
   always_comb begin
     lookup_data = '0;
     for (int index = 0; index < RGS_DEPTH; index++)

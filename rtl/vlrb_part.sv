@@ -46,14 +46,15 @@ module vlrb_part #(
   output logic         stat_rgs_hit
 );
 
+  logic                reset_n;        // local copy of the core reset
   logic [1:0]          fill_ready;
   logic [1:0]          done_valid;
   logic [1:0][7:0]     done_tag;
   logic [1:0]          cache_valid;
   logic [1:0][7:0]     cache_tag;
   logic [1:0][511:0]   cache_data;
-  logic [7:0]          lookup_tag_next;
   logic                lookup_valid;
+  logic [7:0]          lookup_tag;
   logic                lookup_hit;
   logic [511:0]        lookup_data;
   logic [3:0]          read_bank;
@@ -67,10 +68,17 @@ module vlrb_part #(
   // Scan chains are stitched in the layout flow.
   assign scan_out = '0;
 
+  // LOCAL RESET
+  // The core reset is registered once at the south edge, so that its tree starts inside
+  // the partition. The partition therefore leaves reset one cycle after the top.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // FILL PORTS AND ARBITRATION
   fill_arb u_fill_arb (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_mode      (test_mode),
     .fill_valid     ({fill1_valid, fill0_valid}),
     .fill_tag       ({fill1_tag, fill0_tag}),
@@ -104,14 +112,13 @@ module vlrb_part #(
     .RGS_DEPTH (RGS_DEPTH)
   ) u_rgs (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .test_mode         (test_mode),
     .cache_valid       (cache_valid),
     .cache_tag         (cache_tag),
     .cache_data        (cache_data),
-    .lookup_valid_next (rel_valid),
-    .lookup_tag_next   (lookup_tag_next),
     .lookup_valid      (lookup_valid),
+    .lookup_tag        (lookup_tag),
     .lookup_hit        (lookup_hit),
     .lookup_data       (lookup_data)
   );
@@ -119,14 +126,14 @@ module vlrb_part #(
   // RELEASE READ AND LANE OUTPUT
   rel_read u_rel_read (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .test_mode       (test_mode),
     .rel_valid       (rel_valid),
     .rel_last        (rel_last),
     .rel_bank        (rel_bank),
     .rel_row         (rel_row),
-    .lookup_tag_next (lookup_tag_next),
     .lookup_valid    (lookup_valid),
+    .lookup_tag      (lookup_tag),
     .lookup_hit      (lookup_hit),
     .lookup_data     (lookup_data),
     .read_bank       (read_bank),
