@@ -224,7 +224,7 @@ Partition
 ---------
 
 ``vlrb_part`` runs on ``clk`` alone. Its ``rst_n`` is the top's synchronized
-core reset and is used synchronously. Its port budgets are derived in the
+core reset, registered once inside and used synchronously. Its port budgets are derived in the
 VLRB specification, section Timing across the partition boundary.
 
 ==========================  =======  ====  ===================================
@@ -275,11 +275,15 @@ Partition timing
   Each port writes its beats in the order taken.
 * ``rel_*`` are sampled at every edge. A release sampled at edge p is in the
   lane output register from edge p+2, for hit and miss alike.
-* ``rel_head`` is sampled at every edge and sets the window of the fills
-  written after it. The bank and row of a group follow the hash in the VLRB
+* ``rel_head`` and ``cfg_rgs_window`` are registered at every edge. The
+  registered copies decide, as a beat enters its fill buffer, whether it is
+  cached in the RGS, so the window lags ``rel_head`` by one or two cycles. The bank and row of a group follow the hash in the VLRB
   specification, section Data organisation.
-* ``fillK_ready``, ``doneK_valid`` and ``lane_valid`` are ANDed with
-  ``rst_n``.
+* ``rst_n`` is registered once at the south edge. ``fillK_ready``,
+  ``doneK_valid`` and ``lane_valid`` are registered and reset synchronously
+  from that copy, so they fall at the second edge after ``rst_n`` falls. The
+  top's crossbar and release logic are in reset by then and take nothing
+  from them.
 
 Where requests meet
 -------------------

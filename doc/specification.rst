@@ -173,12 +173,22 @@ Recent-group store
 The RGS follows the selective result caching of "Reducing Reorder Buffer
 Complexity Through Selective Operand Caching" (ISLPED 2003). It holds
 ``RGS_DEPTH`` entries of {valid, tag[7:0], data[511:0]}, each with a clock
-gate. ``RGS_DEPTH`` is the partition's sizing parameter, 14 by default
-and legal from 2 to 16.
+gate. ``RGS_DEPTH`` is the partition's sizing parameter, legal from 2 to 16.
+It is 16 by default, the value that comes nearest the planned size (see Cell
+count).
 
-* Window. A fill written to its bank is also written into the RGS iff
-  ((tag - rel_head) mod 256) < ``cfg_rgs_window``. A window of 0 disables
-  caching. The window comes from the CONFIG register (reset value 12).
+* Window. A fill is cached iff ((tag - head) mod 256) < ``cfg_rgs_window``,
+  where head and window are the partition's registered copies of
+  ``rel_head`` and ``cfg_rgs_window``. The decision is taken when the beat
+  enters its fill buffer entry, so it uses a head that lags the top's by
+  one or two cycles. The lag only moves which fills are cached, never the
+  data released. A window of 0 disables caching. The window comes from the
+  CONFIG register (reset value 12).
+* A cached fill is copied into the RGS in its first cycle at the head of its
+  fill buffer, exactly once, whether or not it wins its bank in that cycle.
+  The copy may therefore come before the bank write. This is safe because
+  the release of that group waits for the fill report, which follows the
+  bank write.
 * Replacement is FIFO by a write pointer. Two fills in one cycle take two
   consecutive entries, port 0 first.
 * A release compares its tag with all valid entries and reads the data in the
@@ -286,9 +296,17 @@ Resets
 asynchronously and released through a two-flop synchronizer in its
 domain. All other flops use the synchronized reset synchronously, because
 ASAP7 has no scan flop with an asynchronous reset, and wide data registers
-have no reset. Every ready, valid and credit output is ANDed with its
-domain's synchronized reset. A port then closes as soon as its reset is
-asserted, before the next edge.
+have no reset. Every ready, valid and credit output of ``vlrb_top`` is ANDed
+with its domain's synchronized reset. A port then closes as soon as its
+reset is asserted, before the next edge.
+
+Each partition registers the synchronized core reset once at its south
+edge, so it enters and leaves reset one cycle after the top's own logic.
+Its ready and valid outputs are registered and reset synchronously, with no
+reset gate. Both ends of every partition handshake sit in the same core
+reset, and the top's crossbar and release logic ignore the partitions'
+outputs while they are in reset. The gate at the block's own ports is what
+closes them to the outside.
 
 A core reset alone does the following:
 
