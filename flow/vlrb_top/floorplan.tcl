@@ -1,0 +1,341 @@
+source flow/vlrb_top/setup.tcl
+
+read_verilog [flow_files NETLIST]
+link_design vlrb_top
+read_constraints [flow_env SDC_FUNC]
+set block [db_block]
+
+# DIE
+# Four partitions in a row along the north edge with 12 um channels, and the
+# top's logic in a south strip. Partition corners sit on the M5 track pitch, so
+# that their pins line up with the top's tracks.
+proc snap {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid}] }
+
+set partition [[ord::get_db] findMaster vlrb_part]
+set part_width [microns [$partition getWidth]]
+set part_height [microns [$partition getHeight]]
+set channel 12.0
+set strip_height 97.2
+set track 0.048
+
+set west [snap $channel $track]
+set step [snap [expr {$part_width + $channel}] $track]
+set part_south [snap $strip_height 0.27]
+set die_width [snap [expr {$west + 3 * $step + $part_width + $channel}] 0.054]
+set die_height [snap [expr {$part_south + $part_height + $channel}] 0.27]
+set north [expr {$part_south + $part_height}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $::platform_dir/openRoad/make_tracks.tcl
+set_top_layers
+
+# PARTITIONS
+set part_box {}
+for {set q 0} {$q < 4} {incr q} {
+    set x [expr {$west + $q * $step}]
+    place_macro -macro_name u_part$q -location [list $x $part_south] -orientation R0 -exact
+    [$block findInst u_part$q] setPlacementStatus FIRM
+    lappend part_box [list $x $part_south [expr {$x + $part_width}] $north]
+}
+lassign [lindex $part_box 0] part0_west - part0_east
+lassign [lindex $part_box 1] part1_west - part1_east
+lassign [lindex $part_box 2] part2_west - part2_east
+lassign [lindex $part_box 3] part3_west - part3_east
+set middle [expr {($part1_east + $part2_west) / 2}]
+puts "floorplan: die $die_width x $die_height um, partitions $part_width x $part_height um at pitch $step um"
+
+# SKID QUEUES
+# Link k's data macros stand in a row under u_part(k+1), on the south edge above
+# the link's pins, and reach halfway under the channels beside the partition.
+# The two banks' macros for one half of the beat face each other across a pin
+# channel, so that a bit's write data, both its read data and its output
+# select meet in one channel. Beat bits 255:0 use the west channel and 511:256
+# the east one, in the order of the pins below. The two tag macros face each
+# other on top of the row between the halves. With all six in the row the pin
+# channels were 7.5 um wide, and the trial route needed twice their tracks.
+proc skid_macro {link bank role} {
+    set name "u_link$link.u_queue.g_bank\[$bank\].u_$role.u_macro"
+    set inst [[db_block] findInst $name]
+    if {$inst eq "NULL"} { error "floorplan: no skid macro $name" }
+    set master [[$inst getMaster] getName]
+    if {![string match fakeram7_64x* $master]} { error "floorplan: $name is a $master" }
+    return $inst
+}
+
+proc place_skid {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return [microns [[$inst getMaster] getWidth]]
+}
+
+set back_gap 1.0
+set tag_gap 4.0
+set exit_height 4.0
+set skid_pin_channels {}
+for {set link 0} {$link < 2} {incr link} {
+    lassign [lindex $part_box [expr {$link + 1}]] row_west - row_east
+    set row_west [expr {$row_west - ($step - $part_width) / 2}]
+    set row_east [expr {$row_east + ($step - $part_width) / 2}]
+    set data_master [[skid_macro $link 0 data_lo] getMaster]
+    set data_width [microns [$data_master getWidth]]
+    set skid_top [microns [$data_master getHeight]]
+    set pin_gap [snap [expr {($row_east - $row_west - 4 * $data_width - $back_gap) / 2}] $track]
+
+    set x $row_west
+    foreach half {data_lo data_hi} {
+        set x [expr {$x + [place_skid [skid_macro $link 0 $half] $x 0 MY]}]
+        lappend skid_pin_channels [list $x 0 [expr {$x + $pin_gap}] [expr {$skid_top + $exit_height}]]
+        set x [expr {$x + $pin_gap}]
+        set x [expr {$x + [place_skid [skid_macro $link 1 $half] $x 0 R0]}]
+        if {$half eq "data_lo"} {
+            set junction [expr {$x + $back_gap / 2}]
+            set x [expr {$x + $back_gap}]
+        }
+    }
+
+    set tag_master [[skid_macro $link 0 tag] getMaster]
+    set tag_width [microns [$tag_master getWidth]]
+    set tag_height [microns [$tag_master getHeight]]
+    set tag_west [snap [expr {$junction - $tag_gap / 2 - $tag_width}] $track]
+    set tag_east [expr {$tag_west + $tag_width + $tag_gap}]
+    place_skid [skid_macro $link 0 tag] $tag_west $skid_top MY
+    place_skid [skid_macro $link 1 tag] $tag_east $skid_top R0
+    lappend skid_pin_channels [list [expr {$tag_west + $tag_width}] $skid_top $tag_east \
+        [expr {$skid_top + $tag_height + $exit_height}]]
+}
+
+# KEEP-OUT FOR B0
+# The upper east edge and the east end of the north channel stay free of pins
+# and cells, for the B0 lane bus of u_part3. The east end starts past the
+# partition's own lane pins.
+set lane3_east 0.0
+foreach iterm [[$block findInst u_part3] getITerms] {
+    if {![string match lane_* [[$iterm getMTerm] getName]]} continue
+    set lane3_east [expr {max($lane3_east, [microns [[$iterm getBBox] xMax]])}]
+}
+set keep_west [expr {$lane3_east + 2.0}]
+set keep_free [list \
+    [list $part3_east $part_south $die_width $die_height] \
+    [list $keep_west $north $die_width $die_height]]
+
+# Rows are cut back from these areas too, so that no tap or endcap lands there.
+proc cut_rows {box} {
+    lassign $box x0 y0 x1 y1
+    set x0 [dbu $x0]
+    set y0 [dbu $y0]
+    set x1 [dbu $x1]
+    set y1 [dbu $y1]
+    foreach row [[db_block] getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1} continue
+        if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set row_east [$bounds xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $origin_x) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create [db_block] ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
+                $west_sites $spacing
+        }
+        set east_start [expr {$origin_x + (($x1 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {($row_east - $east_start) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create [db_block] ${name}_east $site $east_start $origin_y $orient HORIZONTAL \
+                $east_sites $spacing
+        }
+    }
+}
+
+foreach box $keep_free {
+    create_blockage -region $box
+    cut_rows $box
+}
+
+# CHANNELS
+# The channels between and beside the partitions carry routing and port or
+# repeater buffers only, and the pin channels between skid macros, with a few
+# microns above them, stay clear for the macros' wires. Soft blockages keep
+# logic out and let buffers in.
+create_blockage -soft -region [list 0 $part_south $part0_west $north]
+for {set q 0} {$q < 3} {incr q} {
+    lassign [lindex $part_box $q] - - east
+    lassign [lindex $part_box [expr {$q + 1}]] west
+    create_blockage -soft -region [list $east $part_south $west $north]
+}
+foreach box $skid_pin_channels { create_blockage -soft -region $box }
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+
+# POWER
+source flow/vlrb_top/pdn.tcl
+
+# PINS
+# Each pin stands straight above or below what it feeds, on a track that no
+# supply strap of its layer reaches.
+proc bits {patterns} { return [sort_bits [ports_matching $patterns]] }
+
+proc scan_bits {first last} {
+    set pins {}
+    for {set bit $first} {$bit <= $last} {incr bit} { lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+    return $pins
+}
+
+set m5_straps [strap_intervals M5]
+set m4_straps [strap_intervals M4]
+
+# Lane bus bits take the free M5 track nearest to the partition's own lane pin,
+# so that each wire runs straight up through the north channel.
+set north_tracks {}
+foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+    set x [microns $x]
+    set clear 1
+    foreach interval $m5_straps {
+        lassign $interval low high
+        if {$x + 0.012 > $low && $x - 0.012 < $high} { set clear 0; break }
+    }
+    if {$clear} { dict set north_tracks [expr {round($x / $track)}] $x }
+}
+for {set q 0} {$q < 4} {incr q} {
+    set part [$block findInst u_part$q]
+    foreach port [bits [list lane${q}_valid lane${q}_last lane${q}_tag* lane${q}_data*]] {
+        regsub "^lane$q" $port lane inner
+        set iterm [$part findITerm $inner]
+        if {$iterm eq "NULL"} { error "floorplan: u_part$q has no pin $inner" }
+        set wanted [expr {round([microns [[$iterm getBBox] xCenter]] / $track)}]
+        for {set offset 0} {$offset < 200} {incr offset} {
+            if {[dict exists $north_tracks [expr {$wanted + $offset}]]} { set key [expr {$wanted + $offset}]; break }
+            if {[dict exists $north_tracks [expr {$wanted - $offset}]]} { set key [expr {$wanted - $offset}]; break }
+        }
+        set x [dict get $north_tracks $key]
+        dict unset north_tracks $key
+        place_pin -pin_name $port -layer M5 -pin_size {0.024 0.5} -location [list $x [expr {$die_height - 0.25}]]
+    }
+}
+
+# clock and reset at the southwest corner, where the clock spine arrives
+place_pin_row {clk rst_n} south 1.0 [expr {$part0_west - 1.0}] M5 $m5_straps
+
+# response links under their partitions, and each partition's scan chains under
+# it; the top's own chains share the south edge under u_part0 and u_part3
+place_pin_row [concat [scan_bits 0 31] [scan_bits 128 143]] south $part0_west $part0_east M5 $m5_straps
+place_pin_row [concat [bits {rsp0_valid rsp0_tag* rsp0_data* rsp0_credit}] [scan_bits 32 63]] \
+    south $part1_west $part1_east M5 $m5_straps
+place_pin_row [concat [bits {rsp1_valid rsp1_tag* rsp1_data* rsp1_credit}] [scan_bits 64 95]] \
+    south $part2_west $part2_east M5 $m5_straps
+place_pin_row [concat [scan_bits 96 127] [scan_bits 144 159]] south $part3_west $part3_east M5 $m5_straps
+
+# scan enable and test mode in the middle, where their buffer trees start
+place_pin_row {scan_en test_mode} south [expr {$middle - 3}] [expr {$middle + 3}] M5 $m5_straps
+
+# dispatch, lane ready and APB on the west edge of the strip, APB lowest
+place_pin_row [bits {pclk presetn apb_*}] west 6.0 [expr {$part_south / 2}] M4 $m4_straps
+place_pin_row [bits {disp_* lane_ready}] west [expr {$part_south / 2 + 4}] [expr {$part_south - 6}] M4 $m4_straps
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "floorplan: ports without a pin: [lrange $unplaced 0 9]" }
+
+# SCAN
+# Scan flops replace the plain ones before the regions take their members.
+source flow/scan_swap.tcl
+
+# REGIONS
+# Each link's input and output stages sit above its own queue, each partition's
+# crossbar registers just under it, release and slot control in the middle of
+# the strip and the APB registers at its west end. Synthesis keeps hierarchical
+# names on registers only, so each group starts from its registers and then takes
+# in the logic that connects mostly to it. Without that the placer keeps the
+# logic out of the regions and spreads it into the channels.
+proc guide_region {name box patterns} {
+    set block [db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType SUGGESTED
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} { $group addInst $inst; incr count; break }
+        }
+    }
+    if {$count == 0} { error "floorplan: region $name matches no cell" }
+}
+
+proc grow_groups {passes fanout_limit} {
+    set block [db_block]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set added 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+            set votes {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set terms [$net getITerms]
+                if {[llength $terms] > $fanout_limit} continue
+                foreach other $terms {
+                    set group [[$other getInst] getGroup]
+                    if {$group ne "NULL"} { dict incr votes [$group getName] }
+                }
+            }
+            if {![dict size $votes]} continue
+            set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+            set total [tcl::mathop::+ {*}[dict values $votes]]
+            if {2 * [lindex $ranked 1] < $total} continue
+            [$block findGroup [lindex $ranked 0]] addInst $inst
+            incr added
+        }
+        if {$added == 0} break
+    }
+}
+
+set xbar_depth 20.0
+set xbar_floor [expr {$part_south - $xbar_depth}]
+set control_width 110.0
+set control_west [expr {$middle - $control_width / 2}]
+set control_east [expr {$middle + $control_width / 2}]
+guide_region link0 [list $part1_west $skid_top $control_west $xbar_floor] {u_link0.*}
+guide_region link1 [list $control_east $skid_top $part2_east $xbar_floor] {u_link1.*}
+
+# fill_valid is packed partition by link
+for {set q 0} {$q < 4} {incr q} {
+    lassign [lindex $part_box $q] west - east
+    set valid_low [expr {2 * $q}]
+    set valid_high [expr {2 * $q + 1}]
+    guide_region xbar$q [list $west $xbar_floor $east $part_south] [list \
+        "u_xbar.g_link\\\[*\\\].g_part\\\[$q\\\].*" \
+        "u_xbar.fill_valid\\\[$valid_low\\\]*" "u_xbar.fill_valid\\\[$valid_high\\\]*"]
+}
+
+guide_region control [list $control_west $skid_top $control_east $xbar_floor] \
+    {u_slot_ctrl.* u_release_ctrl.*}
+guide_region apb [list 0 0 [expr {$part0_west + 40}] $xbar_floor] {u_apb_regs.* u_apb_reset.*}
+
+grow_groups 12 24
+foreach group [$block getGroups] {
+    set area 0.0
+    foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set room [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+    puts [format "floorplan: region %-8s %6d cells, %7.0f um2, %3.0f%% of its box" \
+        [$group getName] [llength [$group getInsts]] $area [expr {100 * $area / $room}]]
+}
+
+save_stage floorplan
+report_design_area

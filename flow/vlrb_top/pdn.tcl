@@ -1,0 +1,36 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIP AND CHANNELS
+# M1 and M2 rails, M5 straps to reach them and the SRAMs' M4 rails, M6 straps in
+# the strip and M7 straps over the whole die, which are the supply pins. The
+# partitions block M5 and M6, so those straps stop at the partition edges.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Default M6 to M7 cuts stand 34 nm apart, under the 45 nm that the rules ask.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# PARTITIONS
+# Their supply pins are M6 straps, joined from the M7 straps above.
+define_pdn_grid -name partitions -macro -cells vlrb_part -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMS
+# Their M4 rails are joined from the M5 straps that cross them.
+define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeram7_64x21} \
+    -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen

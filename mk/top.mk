@@ -1,0 +1,81 @@
+# TOP LEVEL
+TOP := vlrb_top
+TOP_DIR := build/$(TOP)
+TOP_RTL := rtl/vlrb_top.sv rtl/link_rx.sv rtl/skid_queue.sv rtl/xbar.sv rtl/slot_ctrl.sv \
+	rtl/release_ctrl.sv rtl/apb_regs.sv rtl/vlrb_sram_64x256.sv rtl/vlrb_sram_64x21.sv \
+	rtl/vlrb_clock_gate.sv rtl/vlrb_sync.sv rtl/vlrb_reset_sync.sv
+TOP_SDC_FUNC := constraints/$(TOP).func.sdc
+TOP_SDC_SHIFT := constraints/$(TOP).shift.sdc
+TOP_SDC_ALL := $(wildcard constraints/$(TOP).*.sdc)
+
+# The partitions stand in as hardened macros, by their abstract and slow view.
+TOP_BLOCK := vlrb_part
+TOP_BLOCK_VIEWS ?= build/$(TOP_BLOCK)/views
+PART_VIEW_LEF ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK).lef
+PART_VIEW_SLOW ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK)_slow.lib
+TOP_LEF_FILES = $(LEF_FILES) $(PART_VIEW_LEF)
+TOP_LIB_SLOW = $(LIB_SLOW) $(PART_VIEW_SLOW)
+
+TOP_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' LEF_FILES='$(TOP_LEF_FILES)' LIB_SLOW='$(TOP_LIB_SLOW)' \
+	DONT_USE='$(DONT_USE)' BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) FLOW_DIR=flow \
+	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) NETLIST=$(TOP_DIR)/synth.v
+
+.PHONY: top-synth top-floorplan top-place top-groute top-picture top-early top-clean
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-place: $(TOP_DIR)/place.odb
+top-groute: $(TOP_DIR)/groute.odb
+top-picture: doc/images/$(TOP)_placed.png
+
+# Synthesis, partitions as black boxes. The reset synchronizers need the flop
+# with an asynchronous clear, which the partition never uses.
+TOP_SYNTH_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
+
+$(TOP_DIR)/synth.hash: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(PART_VIEW_LEF) $(PART_VIEW_SLOW) FORCE
+	@$(call hash_inputs,$@,$(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(PART_VIEW_LEF) $(PART_VIEW_SLOW),$(TOP_LIB_SLOW) $(DONT_USE))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
+	$(call run_synthesis,$(TOP_DIR)/logs/synth.log,SYNTH_TOP=$(TOP) SYNTH_FILES='$(TOP_RTL)' \
+		SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_LIBS='$(TOP_LIB_SLOW)' SYNTH_LEFS='$(TOP_LEF_FILES)' \
+		SYNTH_BLACKBOXES=$(TOP_BLOCK) SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/reports)
+
+# Floorplan, pins, taps, power grid and the scan swap
+TOP_FLOORPLAN_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl \
+	flow/scan_swap.tcl $(TOP_SDC_ALL)
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_FLOORPLAN_IN) FORCE
+	@$(call hash_inputs,$@,$(TOP_DIR)/synth.v $(TOP_FLOORPLAN_IN),$(TOP_LEF_FILES))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(call run_layout,flow/$(TOP)/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log,$(TOP_ENV))
+
+# Placement, scan stitching and timing repair at the slow corner
+TOP_PLACE_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/place.tcl flow/scan_stitch.tcl $(TOP_SDC_ALL)
+$(TOP_DIR)/place.hash: $(TOP_DIR)/floorplan.odb $(TOP_PLACE_IN) FORCE
+	@$(call hash_inputs,$@,$(TOP_DIR)/floorplan.odb $(TOP_PLACE_IN),)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
+	$(call run_layout,flow/$(TOP)/place.tcl,$(TOP_DIR)/logs/place.log,$(TOP_ENV))
+
+# Trial global route of the placed floorplan, with the overflow over the skid macro rows
+TOP_GROUTE_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/groute.tcl
+$(TOP_DIR)/groute.hash: $(TOP_DIR)/place.odb $(TOP_GROUTE_IN) FORCE
+	@$(call hash_inputs,$@,$(TOP_DIR)/place.odb $(TOP_GROUTE_IN),)
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.hash
+	$(call run_layout,flow/$(TOP)/groute.tcl,$(TOP_DIR)/logs/groute.log,$(TOP_ENV))
+
+# Picture of the placed top, drawn by OpenROAD from the DEF and scaled down
+doc/images/$(TOP)_placed.png: $(TOP_DIR)/place.odb flow/$(TOP)/picture.tcl
+	mkdir -p $(dir $@) $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES)' PICTURE_DEF=$(TOP_DIR)/place.def \
+		PICTURE_PNG=$(TOP_DIR)/place_full.png \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/$(TOP)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
+	convert $(TOP_DIR)/place_full.png -resize 900x -strip $@
+
+# Early sign-off on the placed DEF
+top-early: $(TOP_DIR)/place.odb
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out build/signoff_early_top
+
+top-clean:
+	rm -rf $(TOP_DIR)
