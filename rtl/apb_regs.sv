@@ -9,7 +9,7 @@ module apb_regs (
   input  logic [11:0]     apb_paddr,
   input  logic [31:0]     apb_pwdata,
   output logic [31:0]     apb_prdata,
-  output logic            apb_pready,
+  output logic            apb_ready,  // registered, gated at the port
   output logic            apb_pslverr,
 
   // CORE
@@ -53,6 +53,7 @@ module apb_regs (
 
   localparam int COUNTERS = 9;
 
+  logic                      reset_n;        // core side
   logic                      request;        // held until the core side answers
   logic [9:0]                request_addr;
   logic                      request_write;
@@ -63,7 +64,6 @@ module apb_regs (
   logic                      armed_apb;
   logic                      request_core;
   logic                      start;
-  logic                      ready;
   logic                      execute;
   logic                      write;
   logic [31:0]               answer_data;
@@ -87,27 +87,27 @@ module apb_regs (
   // An access starts only once the previous acknowledge has fallen. It ends with an
   // error without reaching the core if the core is not armed, which is the case from
   // a core reset until the core has seen the request low.
-  assign start = apb_psel & apb_penable & ~ready & ~request & ~ack_apb;
+  assign start = apb_psel & apb_penable & ~apb_ready & ~request & ~ack_apb;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       request <= 1'b0;
-      ready <= 1'b0;
+      apb_ready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      ready <= 1'b0;
+      apb_ready <= 1'b0;
       if (start & ~armed_apb) begin
-        ready <= 1'b1;
+        apb_ready <= 1'b1;
         apb_pslverr <= 1'b1;
       end else if (start) begin
         request <= 1'b1;
       end else if (request & ack_apb) begin
         request <= 1'b0;
-        ready <= 1'b1;
+        apb_ready <= 1'b1;
         apb_pslverr <= answer_error;
       end else if (request & ~armed_apb) begin
         request <= 1'b0;
-        ready <= 1'b1;
+        apb_ready <= 1'b1;
         apb_pslverr <= 1'b1;
       end
     end
@@ -125,8 +125,6 @@ module apb_regs (
       apb_prdata <= 32'd0;
   end
 
-  assign apb_pready = ready & presetn;
-
   // HANDSHAKE SYNCHRONIZERS
   vlrb_sync #(.WIDTH(2)) u_sync_apb (
     .clk (pclk),
@@ -141,12 +139,16 @@ module apb_regs (
   );
 
   // CORE SIDE
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // A request still high after a core reset came from before it and is never run.
   assign execute = request_core & armed & ~acknowledge;
   assign write = execute & request_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
@@ -192,7 +194,7 @@ module apb_regs (
 
   // CONFIG
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       cfg_rgs_window <= 5'd12;
     else if (write && (request_addr == ADDR_CONFIG))
       cfg_rgs_window <= request_data;
@@ -207,7 +209,7 @@ module apb_regs (
   assign tag_kept = tag_held & (error_kept != 5'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       error_bits <= 5'd0;
       error_tag <= 10'd0;
       error_link <= 1'b0;
@@ -230,7 +232,7 @@ module apb_regs (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      if (!rst_n || count_clear) begin
+      if (!reset_n || count_clear) begin
         counter[index] <= 32'd0;
         low_full[index] <= 1'b0;
       end else if (count_event[index]) begin

@@ -1,93 +1,100 @@
 // Receive side of one response link, from the pins to the crossbar.
 module link_rx (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic         clk,
+  input  logic         rst_n,
 
   // LINK PINS
-  input  logic             rsp_valid,
-  input  logic [9:0]       rsp_tag,
-  input  logic [511:0]     rsp_data,
-  output logic             rsp_credit,
+  input  logic         rsp_valid,
+  input  logic [9:0]   rsp_tag,
+  input  logic [511:0] rsp_data,
+  output logic         credit_pulse,      // registered, gated at the port
 
-  // SLOT TABLE
-  input  logic [31:0]      slot_alloc,
-  input  logic [31:0][4:0] slot_last_quarter,
-  input  logic             alloc_valid,   // table write at this edge
-  input  logic [4:0]       alloc_slot,
-  input  logic [4:0]       alloc_last_quarter,
-  input  logic             slot_release,  // slot freed at this edge
-  input  logic [4:0]       release_slot,
+  // SLOT TABLE UPDATES
+  input  logic         table_alloc,       // written into the copy at this edge
+  input  logic [4:0]   table_alloc_slot,
+  input  logic [4:0]   table_alloc_last,
+  input  logic         table_free,
+  input  logic [4:0]   table_free_slot,
 
   // OUTPUT STAGE
-  output logic             out_valid,
-  output logic [9:0]       out_tag,
-  output logic [511:0]     out_data,
-  input  logic             out_take,
+  output logic         out_valid,
+  output logic [9:0]   out_tag,
+  output logic [511:0] out_data,
+  input  logic         out_take,
 
   // EVENTS
-  output logic             beat_seen,
-  output logic             err_unallocated,
-  output logic             err_past_length,
-  output logic             err_no_credit,
-  output logic [9:0]       err_tag
+  output logic         beat_seen,
+  output logic         err_unallocated,
+  output logic         err_past_length,
+  output logic         err_no_credit,
+  output logic [9:0]   err_tag
 );
 
-  logic         in_valid;
-  logic [9:0]   in_tag;
-  logic [511:0] in_data;
-  logic [7:0]   held_credits;     // credits the partner holds, as counted here
-  logic [7:0]   held_next;
-  logic [7:0]   pending_credits;  // credits owed to the partner
-  logic [3:0]   start_delay;
-  logic         credit_pulse;
-  logic [1:0]   credit_return;
-  logic         no_credit;
-  logic         credited;
-  logic [4:0]   rsp_slot;
-  logic         slot_fresh;
-  logic         slot_open_next;
-  logic [4:0]   slot_last_next;
-  logic         slot_open;
-  logic         in_range;
-  logic         beat_legal;
-  logic         beat_dropped;
-  logic         queue_empty;
-  logic         read_issue;
-  logic         read_landing;
-  logic         read_allow;
-  logic [9:0]   read_tag;
-  logic [511:0] read_data;
-  logic         hold_valid;
-  logic [9:0]   hold_tag;
-  logic [511:0] hold_data;
-  logic         out_free;
-  logic         bypass;
-  logic         queue_write;
-  logic         source_valid;
-  logic [9:0]   source_tag;
-  logic [511:0] source_data;
-  logic         credit_send;
+  logic             reset_n;
+  logic [31:0]      table_open;
+  logic [31:0][4:0] table_last;
+  logic             in_valid;
+  logic [9:0]       in_tag;
+  logic [511:0]     in_data;
+  logic [7:0]       held_credits;     // credits the partner holds, as counted here
+  logic [7:0]       held_next;
+  logic [7:0]       pending_credits;  // credits owed to the partner
+  logic [3:0]       start_delay;
+  logic [1:0]       credit_return;
+  logic             no_credit;
+  logic             credited;
+  logic [4:0]       in_slot;
+  logic             slot_open;
+  logic             in_range;
+  logic             beat_legal;
+  logic             beat_dropped;
+  logic             queue_empty;
+  logic             read_issue;
+  logic             read_landing;
+  logic             read_allow;
+  logic [9:0]       read_tag;
+  logic [511:0]     read_data;
+  logic             hold_valid;
+  logic [9:0]       hold_tag;
+  logic [511:0]     hold_data;
+  logic             out_free;
+  logic             bypass;
+  logic             queue_keep;
+  logic             source_valid;
+  logic [9:0]       source_tag;
+  logic [511:0]     source_data;
+  logic             credit_send;
 
-  // SLOT LOOKUP
-  // The slot table is read with the tag at the pins, and a table write or free at
-  // the same edge is forwarded, so the check lands in the input register as if it
-  // had been made there.
-  assign rsp_slot = rsp_tag[9:5];
-  assign slot_fresh = alloc_valid & (alloc_slot == rsp_slot);
-  assign slot_open_next = slot_fresh | (slot_alloc[rsp_slot] & ~(slot_release & (release_slot == rsp_slot)));
-  assign slot_last_next = slot_fresh ? alloc_last_quarter : slot_last_quarter[rsp_slot];
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // SLOT TABLE COPY
+  // A slot enters this copy two edges after its dispatch handshake, so a beat for
+  // it must not be sampled at the pins any earlier.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_open <= 32'd0;
+    end else begin
+      if (table_free)
+        table_open[table_free_slot] <= 1'b0;
+      if (table_alloc)
+        table_open[table_alloc_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_alloc)
+      table_last[table_alloc_slot] <= table_alloc_last;
+  end
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n)
       in_valid <= 1'b0;
-      slot_open <= 1'b0;
-      in_range <= 1'b0;
-    end else begin
+    else
       in_valid <= rsp_valid;
-      slot_open <= slot_open_next;
-      in_range <= (rsp_tag[4:0] <= slot_last_next);
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -100,12 +107,15 @@ module link_rx (
   // LEGALITY CHECK
   // A beat without a credit is judged on that alone, and a beat for a free slot is
   // not also checked against the stale length.
+  assign in_slot = in_tag[9:5];
+  assign slot_open = table_open[in_slot];
+  assign in_range = (in_tag[4:0] <= table_last[in_slot]);
   assign credited = in_valid & ~no_credit;
   assign beat_legal = credited & slot_open & in_range;
   assign beat_dropped = credited & ~beat_legal;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       err_unallocated <= 1'b0;
       err_past_length <= 1'b0;
       err_no_credit <= 1'b0;
@@ -129,16 +139,18 @@ module link_rx (
   assign read_allow = out_take ? (~hold_valid | ~read_landing) : (~out_valid | (~hold_valid & ~read_landing));
 
   // BYPASS
-  // A queued beat still in the macro read must not meet a bypassing beat. The hold
-  // register must be free, which keeps the take off the macro write enables.
+  // A queued beat still in the macro read must not meet a bypassing beat, and the
+  // hold register must be free.
   assign bypass = beat_legal & queue_empty & ~read_landing & ~hold_valid;
-  assign queue_write = beat_legal & ~bypass;
+  assign queue_keep = beat_legal & ~bypass;
 
+  // Every credited beat is written into the macro before its legality is known,
+  // which keeps the check off the macro pins. Only a kept beat moves the pointer.
   skid_queue u_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .write_claim  (in_valid),
-    .write_valid  (queue_write),
+    .rst_n        (reset_n),
+    .write_claim  (credited),
+    .write_keep   (queue_keep),
     .write_tag    (in_tag),
     .write_data   (in_data),
     .read_allow   (read_allow),
@@ -158,7 +170,7 @@ module link_rx (
   assign source_data = read_landing ? read_data : in_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       hold_valid <= 1'b0;
     end else if (out_free) begin
@@ -187,7 +199,7 @@ module link_rx (
   assign held_next = held_credits + {7'd0, credit_pulse} - {7'd0, credited};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start_delay <= 4'd0;
       pending_credits <= 8'd128;
       credit_return <= 2'd0;
@@ -204,7 +216,5 @@ module link_rx (
       credit_pulse <= credit_send;
     end
   end
-
-  assign rsp_credit = credit_pulse & rst_n;
 
 endmodule

@@ -4,8 +4,8 @@ module skid_queue (
   input  logic         rst_n,
 
   // WRITE SIDE
-  input  logic         write_claim,   // a beat sits in the input register
-  input  logic         write_valid,   // that beat is written this cycle
+  input  logic         write_claim,   // write the input register at write_pointer
+  input  logic         write_keep,    // that beat is kept and the pointer moves
   input  logic [9:0]   write_tag,
   input  logic [511:0] write_data,
 
@@ -33,15 +33,15 @@ module skid_queue (
   logic [1:0][20:0]  bank_rtag;
 
   // READ SELECT
-  // A beat in the input register claims its bank for the write before legality is
-  // known, which keeps the check off the macro address path. The read then takes the
-  // next entry from the other bank, or waits if that entry was already taken.
+  // A claimed write takes its bank whether or not the beat is kept. The read then
+  // takes the next entry from the other bank, or waits if that entry was already
+  // taken. A claim never meets a full queue, because the partner held a credit.
   assign collision = write_claim & (write_pointer[0] == read_pointer[0]);
   assign read_entry = (collision & ~skipped) ? read_pointer + 7'd1 : read_pointer;
   assign read_issue = read_allow & ~empty & ~(collision & skipped);
 
   // POINTERS
-  assign count_next = count + {7'd0, write_valid} - {7'd0, read_issue};
+  assign count_next = count + {7'd0, write_keep} - {7'd0, read_issue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,7 +53,7 @@ module skid_queue (
       read_landing <= 1'b0;
       read_bank_landing <= 1'b0;
     end else begin
-      if (write_valid)
+      if (write_keep)
         write_pointer <= write_pointer + 7'd1;
 
       if (read_issue) begin
@@ -76,12 +76,9 @@ module skid_queue (
 
   // BANKS
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic write_here;
-
-    assign write_here = write_claim & (write_pointer[0] == bank[0]);
-    assign bank_we[bank] = write_valid & (write_pointer[0] == bank[0]);
+    assign bank_we[bank] = write_claim & (write_pointer[0] == bank[0]);
     assign bank_ce[bank] = bank_we[bank] | (read_issue & (read_entry[0] == bank[0]));
-    assign bank_addr[bank] = write_here ? write_pointer[6:1] : read_entry[6:1];
+    assign bank_addr[bank] = bank_we[bank] ? write_pointer[6:1] : read_entry[6:1];
 
     vlrb_sram_64x256 u_data_lo (
       .clk   (clk),

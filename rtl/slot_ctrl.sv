@@ -6,7 +6,7 @@ module slot_ctrl (
   // DISPATCH
   input  logic             disp_valid,
   input  logic [8:0]       disp_len,
-  output logic             disp_ready,
+  output logic             tail_free,          // registered, gated at the port
   output logic [4:0]       disp_slot,
 
   // RELEASE
@@ -20,39 +20,51 @@ module slot_ctrl (
   output logic [4:0]       alloc_slot,
   output logic [4:0]       alloc_last_quarter,
 
+  // TABLE COPIES IN THE LINKS
+  output logic             table_alloc,
+  output logic [4:0]       table_alloc_slot,
+  output logic [4:0]       table_alloc_last,
+  output logic             table_free,
+  output logic [4:0]       table_free_slot,
+
   // STATUS
   output logic [5:0]       slots_in_use,
   output logic             err_bad_length
 );
 
-  logic       ready;
+  logic       reset_n;
   logic       accept;
   logic [5:0] in_use_kept;
   logic [5:0] in_use_added;
   logic [8:0] alloc_len;
 
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // DISPATCH STAGE
   // The slot count includes a dispatch that is still in the allocation register.
   // Slots leave in the order they were given, so the tail slot is free whenever
   // fewer than 32 are counted. Both counts are formed ahead of the late disp_valid.
-  assign accept = disp_valid & ready;
+  assign accept = disp_valid & tail_free;
   assign in_use_kept = slots_in_use - {5'd0, slot_release};
   assign in_use_added = in_use_kept + 6'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready <= 1'b0;
+    if (!reset_n) begin
+      tail_free <= 1'b0;
       disp_slot <= 5'd0;
       slots_in_use <= 6'd0;
       alloc_valid <= 1'b0;
       alloc_slot <= 5'd0;
     end else begin
       if (accept) begin
-        ready <= ~in_use_added[5];
+        tail_free <= ~in_use_added[5];
         disp_slot <= disp_slot + 5'd1;
         slots_in_use <= in_use_added;
       end else begin
-        ready <= ~in_use_kept[5];
+        tail_free <= ~in_use_kept[5];
         slots_in_use <= in_use_kept;
       end
       alloc_valid <= accept;
@@ -64,15 +76,13 @@ module slot_ctrl (
     alloc_len <= disp_len;
   end
 
-  assign disp_ready = ready & rst_n;
-
   // ALLOCATION
   // A length of 0 or above 256 takes the whole slot and is reported.
   assign err_bad_length = alloc_valid & ((alloc_len == 9'd0) | (alloc_len > 9'd256));
   assign alloc_last_quarter = err_bad_length ? 5'd31 : 5'((alloc_len - 9'd1) >> 3);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_alloc <= 32'd0;
     end else begin
       if (alloc_valid)
@@ -85,6 +95,26 @@ module slot_ctrl (
   always_ff @(posedge clk) begin
     if (alloc_valid)
       slot_last_quarter[alloc_slot] <= alloc_last_quarter;
+  end
+
+  // LINK TABLE UPDATES
+  // The links keep their own copies of the table, written one edge after these
+  // registers. A copy therefore knows a slot two edges after its dispatch
+  // handshake and forgets it two edges after the release select that frees it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_alloc <= 1'b0;
+      table_free <= 1'b0;
+    end else begin
+      table_alloc <= alloc_valid;
+      table_free <= slot_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_alloc_slot <= alloc_slot;
+    table_alloc_last <= alloc_last_quarter;
+    table_free_slot <= release_slot;
   end
 
 endmodule

@@ -59,7 +59,14 @@ module vlrb_top (
 
   logic                   core_rst_n;
   logic                   apb_rst_n;
-  logic [1:0]             link_credit;
+  logic                   disp_port_rst_n;
+  logic [1:0]             credit_port_rst_n;
+  logic [3:0]             lane_port_rst_n;
+  logic                   apb_port_rst_n;
+  logic [3:0]             part_rst_n;
+  logic                   tail_free;
+  logic                   apb_ready;
+  logic [1:0]             credit_pulse;
   logic [1:0]             beat_valid;
   logic [1:0][9:0]        beat_tag;
   logic [1:0][511:0]      beat_data;
@@ -71,6 +78,11 @@ module vlrb_top (
   logic [1:0][9:0]        err_tag;
   logic [31:0]            slot_alloc;
   logic [31:0][4:0]       slot_last_quarter;
+  logic                   table_alloc;
+  logic [4:0]             table_alloc_slot;
+  logic [4:0]             table_alloc_last;
+  logic                   table_free;
+  logic [4:0]             table_free_slot;
   logic                   alloc_valid;
   logic [4:0]             alloc_slot;
   logic [4:0]             alloc_last_quarter;
@@ -97,6 +109,9 @@ module vlrb_top (
   logic [3:0]             stat_rgs_hit;
 
   // RESETS
+  // core_rst_n feeds registers only: one inside each unit and one per partition
+  // below, so that every unit and partition leaves reset on a fixed edge. The port
+  // gates have synchronizers of their own, so that no gate waits for those trees.
   vlrb_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
@@ -111,6 +126,43 @@ module vlrb_top (
     .rst_n_out (apb_rst_n)
   );
 
+  always_ff @(posedge clk) begin
+    part_rst_n <= {4{core_rst_n}};
+  end
+
+  // PORT GATE RESETS
+  vlrb_reset_sync u_disp_port_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (disp_port_rst_n)
+  );
+
+  for (genvar link = 0; link < 2; link++) begin : g_credit_port
+    vlrb_reset_sync u_reset (
+      .clk       (clk),
+      .arst_n    (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (credit_port_rst_n[link])
+    );
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_port
+    vlrb_reset_sync u_reset (
+      .clk       (clk),
+      .arst_n    (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (lane_port_rst_n[lane])
+    );
+  end
+
+  vlrb_reset_sync u_apb_port_reset (
+    .clk       (pclk),
+    .arst_n    (presetn),
+    .test_mode (test_mode),
+    .rst_n_out (apb_port_rst_n)
+  );
+
   // RESPONSE LINKS
   link_rx u_link0 (
     .clk                (clk),
@@ -118,14 +170,12 @@ module vlrb_top (
     .rsp_valid          (rsp0_valid),
     .rsp_tag            (rsp0_tag),
     .rsp_data           (rsp0_data),
-    .rsp_credit         (link_credit[0]),
-    .slot_alloc         (slot_alloc),
-    .slot_last_quarter  (slot_last_quarter),
-    .alloc_valid        (alloc_valid),
-    .alloc_slot         (alloc_slot),
-    .alloc_last_quarter (alloc_last_quarter),
-    .slot_release       (slot_release),
-    .release_slot       (release_slot),
+    .credit_pulse       (credit_pulse[0]),
+    .table_alloc        (table_alloc),
+    .table_alloc_slot   (table_alloc_slot),
+    .table_alloc_last   (table_alloc_last),
+    .table_free         (table_free),
+    .table_free_slot    (table_free_slot),
     .out_valid          (beat_valid[0]),
     .out_tag            (beat_tag[0]),
     .out_data           (beat_data[0]),
@@ -143,14 +193,12 @@ module vlrb_top (
     .rsp_valid          (rsp1_valid),
     .rsp_tag            (rsp1_tag),
     .rsp_data           (rsp1_data),
-    .rsp_credit         (link_credit[1]),
-    .slot_alloc         (slot_alloc),
-    .slot_last_quarter  (slot_last_quarter),
-    .alloc_valid        (alloc_valid),
-    .alloc_slot         (alloc_slot),
-    .alloc_last_quarter (alloc_last_quarter),
-    .slot_release       (slot_release),
-    .release_slot       (release_slot),
+    .credit_pulse       (credit_pulse[1]),
+    .table_alloc        (table_alloc),
+    .table_alloc_slot   (table_alloc_slot),
+    .table_alloc_last   (table_alloc_last),
+    .table_free         (table_free),
+    .table_free_slot    (table_free_slot),
     .out_valid          (beat_valid[1]),
     .out_tag            (beat_tag[1]),
     .out_data           (beat_data[1]),
@@ -162,8 +210,8 @@ module vlrb_top (
     .err_tag            (err_tag[1])
   );
 
-  assign rsp0_credit = link_credit[0];
-  assign rsp1_credit = link_credit[1];
+  assign rsp0_credit = credit_pulse[0] & credit_port_rst_n[0];
+  assign rsp1_credit = credit_pulse[1] & credit_port_rst_n[1];
 
   // CROSSBAR
   xbar u_xbar (
@@ -186,18 +234,25 @@ module vlrb_top (
     .rst_n              (core_rst_n),
     .disp_valid         (disp_valid),
     .disp_len           (disp_len),
-    .disp_ready         (disp_ready),
+    .tail_free          (tail_free),
     .disp_slot          (disp_slot),
     .slot_release       (slot_release),
     .release_slot       (release_slot),
     .slot_alloc         (slot_alloc),
     .slot_last_quarter  (slot_last_quarter),
+    .table_alloc        (table_alloc),
+    .table_alloc_slot   (table_alloc_slot),
+    .table_alloc_last   (table_alloc_last),
+    .table_free         (table_free),
+    .table_free_slot    (table_free_slot),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
     .alloc_last_quarter (alloc_last_quarter),
     .slots_in_use       (slots_in_use),
     .err_bad_length     (err_bad_length)
   );
+
+  assign disp_ready = tail_free & disp_port_rst_n;
 
   // RELEASE
   release_ctrl u_release_ctrl (
@@ -232,7 +287,7 @@ module vlrb_top (
     .apb_paddr       (apb_paddr),
     .apb_pwdata      (apb_pwdata),
     .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
+    .apb_ready       (apb_ready),
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -252,10 +307,12 @@ module vlrb_top (
     .cfg_rgs_window  (cfg_rgs_window)
   );
 
+  assign apb_pready = apb_ready & apb_port_rst_n;
+
   // PARTITIONS
   vlrb_part u_part0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[31:0]),
@@ -288,7 +345,7 @@ module vlrb_top (
 
   vlrb_part u_part1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[63:32]),
@@ -321,7 +378,7 @@ module vlrb_top (
 
   vlrb_part u_part2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[95:64]),
@@ -354,7 +411,7 @@ module vlrb_top (
 
   vlrb_part u_part3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[127:96]),
@@ -385,10 +442,10 @@ module vlrb_top (
     .stat_rgs_hit   (stat_rgs_hit[3])
   );
 
-  assign lane0_valid = part_lane_valid[0] & core_rst_n;
-  assign lane1_valid = part_lane_valid[1] & core_rst_n;
-  assign lane2_valid = part_lane_valid[2] & core_rst_n;
-  assign lane3_valid = part_lane_valid[3] & core_rst_n;
+  assign lane0_valid = part_lane_valid[0] & lane_port_rst_n[0];
+  assign lane1_valid = part_lane_valid[1] & lane_port_rst_n[1];
+  assign lane2_valid = part_lane_valid[2] & lane_port_rst_n[2];
+  assign lane3_valid = part_lane_valid[3] & lane_port_rst_n[3];
 
   // The top's own scan chains are stitched in the layout flow.
   assign scan_out[159:128] = 32'd0;

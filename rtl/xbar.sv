@@ -17,7 +17,13 @@ module xbar (
   input  logic [3:0][1:0]        fill_ready
 );
 
-  logic [1:0][3:0] can_take;  // link by partition
+  logic [3:0]      column_rst_n;  // one reset register per partition column
+  logic [1:0][3:0] can_take;      // link by partition
+
+  // COLUMN RESETS
+  always_ff @(posedge clk) begin
+    column_rst_n <= {4{rst_n}};
+  end
 
   for (genvar link = 0; link < 2; link++) begin : g_link
 
@@ -31,7 +37,7 @@ module xbar (
       assign load = beat_valid[link] & (beat_tag[link][1:0] == part[1:0]) & can_take[link][part];
 
       always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!column_rst_n[part])
           fill_valid[part][link] <= 1'b0;
         else
           fill_valid[part][link] <= load | (fill_valid[part][link] & ~fill_ready[part][link]);
@@ -40,7 +46,7 @@ module xbar (
       vlrb_clock_gate u_gate (
         .clk     (clk),
         .en      (load),
-        .rst_n   (rst_n),
+        .rst_n   (column_rst_n[part]),
         .test_en (test_mode),
         .gclk    (gated_clk)
       );
