@@ -100,6 +100,10 @@ link may deliver one beat a cycle.
 * Beats may arrive in any order, on either link. Quarters past the slot's
   length must not be sent, and each present quarter is sent exactly once per
   allocation.
+* A beat for a slot must be sampled at least two edges after the dispatch
+  handshake that allocated the slot. Each link checks beats against its own
+  copy of the slot table, which follows allocations and frees two edges
+  late.
 
 The memory side must drop every response that was requested before a core
 reset, and must keep ``rst_n`` asserted until it has. Responses to loads
@@ -217,8 +221,16 @@ dispatch with length 0 or above 256        BAD_LENGTH   slot allocated with
 
 A beat without a credit is NO_CREDIT whatever its tag. Otherwise a beat for a
 free slot is UNALLOCATED and is not checked against the length. A DUPLICATE is
-found when a partition reports the second copy written. After any error the
-block carries on.
+found when a partition reports the second copy written, and ERROR.DUPLICATE
+is set at edge m+8 for a beat sampled at edge m. After any error the block
+carries on.
+
+A slot is freed at the release select edge r of its last group. A beat for
+that slot sampled up to edge r+1 is still taken and is reported as
+DUPLICATE, and one sampled from r+2 on is UNALLOCATED. If the slot is
+dispatched again at once, a stray copy of a quarter sampled between r-2 and
+r+1 is taken as data of the new occupancy without an error, which the
+no-duplicate rule of the link excludes.
 
 Partition
 ---------

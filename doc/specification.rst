@@ -300,8 +300,15 @@ have no reset. Every ready, valid and credit output of ``vlrb_top`` is ANDed
 with its domain's synchronized reset. A port then closes as soon as its
 reset is asserted, before the next edge.
 
-Each partition registers the synchronized core reset once at its south
-edge, so it enters and leaves reset one cycle after the top's own logic.
+The block's ports that must close at once (``disp_ready``, ``rspK_credit``,
+``laneQ_valid`` and ``apb_pready``) take their gate from reset synchronizers
+of their own, placed by their ports. The logic takes the core reset from the
+main synchronizer through one pipeline register per unit, and the
+partitions through one more register at their south edge. With ``rst_n``
+released before edge 1, the top's units leave reset at edge 4, the
+partitions at edge 5, and the first credit pulse is sampled by the partner
+at edge 20. When ``rst_n`` is asserted the ports close at once, the units
+reset at the next edge and the partitions one edge later.
 Its ready and valid outputs are registered and reset synchronously, with no
 reset gate. Both ends of every partition handshake sit in the same core
 reset, and the top's crossbar and release logic ignore the partitions'
