@@ -48,6 +48,16 @@ LAYOUT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' LEF_FILES='$(LEF_FILES)' LIB_SLOW='$
 hash_inputs = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
 	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 
+# PICTURES
+# $(call draw_picture,BUILD,LEF_FILES,PNG,WIDTH) draws BUILD/place.def at WIDTH
+# pixels. A large die comes out wider, so the drawing is scaled down to WIDTH, and
+# its colours are reduced to keep the file small.
+draw_picture = echo 'picture: $(3)'; mkdir -p $(dir $(3)) $(1)/logs && \
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(2)' PICTURE_DEF=$(1)/place.def PICTURE_PNG=$(1)/place_full.png \
+	PICTURE_WIDTH=$(4) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	> $(1)/logs/picture.log 2>&1 || { tail -n 20 $(1)/logs/picture.log; exit 1; }; \
+	convert $(1)/place_full.png -resize '$(4)x>' -colors 32 -strip $(3)
+
 .PHONY: FORCE
 FORCE:
 
@@ -107,14 +117,9 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/views.hash
 	@$(foreach corner,slow typical fast,$(call run_layout,flow/$(PART)/views.tcl,$(PART_DIR)/logs/views_$(corner).log, \
 		$(PART_ENV) VIEWS_FROM=$(PART_VIEWS_FROM) VIEW_CORNER=$(corner));)
 
-# Picture of the placed partition, drawn by OpenROAD from the DEF. Its colours are
-# reduced to keep the file small.
+# Picture of the placed partition, drawn by OpenROAD from the DEF
 doc/images/$(PART)_placed.png: $(PART_DIR)/place.odb flow/picture.tcl
-	mkdir -p $(dir $@) $(PART_DIR)/logs
-	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEF_FILES)' PICTURE_DEF=$(PART_DIR)/place.def PICTURE_PNG=$@ \
-		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1 \
-		|| { tail -n 20 $(PART_DIR)/logs/picture.log; exit 1; }
-	convert $@ -colors 32 $@
+	@$(call draw_picture,$(PART_DIR),$(LEF_FILES),$@,700)
 
 # Early sign-off on the placed DEF
 part-early: $(PART_DIR)/place.odb

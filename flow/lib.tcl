@@ -122,6 +122,13 @@ proc ports_matching {patterns} {
     return $found
 }
 
+# The names of bits first to last of a bus port (bus_bits scan_in 0 3).
+proc bus_bits {port first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$port\[$bit\]" }
+    return $names
+}
+
 # Bus bits in index order (data[2] before data[10]), then scalars by name.
 proc sort_bits {names} {
     return [lsort -command compare_bits $names]

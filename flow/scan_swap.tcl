@@ -8,13 +8,19 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Flops with no scan twin (the reset synchronizers' DFFASRHQN) stay out of scan
+# and are listed in the report. A latch or a scan flop from synthesis is an error.
 set swapped 0
-set plain {}
+set unswapped {}
+set unexpected {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavor]} {
-        if {[regexp {^(DFF|DHL|DLL|SDF)} [$master getName]]} {
-            lappend plain [$inst getName]
+    set master_name [$master getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size flavor]} {
+        if {[regexp {^DFF} $master_name]} {
+            lappend unswapped [list [$inst getName] $master_name]
+        } elseif {[regexp {^(DHL|DLL|SDF)} $master_name]} {
+            lappend unexpected [$inst getName]
         }
         continue
     }
@@ -36,5 +42,10 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-if {[llength $plain]} { error "scan_swap: flops without a scan twin: [lrange $plain 0 9]" }
-puts "scan_swap: $swapped flops now scan flops"
+if {[llength $unexpected]} { error "scan_swap: latches or scan flops before the swap: [lrange $unexpected 0 9]" }
+
+set report [open $::build_dir/reports/scan_unswapped.txt w]
+puts $report "instance\tmaster"
+foreach entry [lsort -index 0 $unswapped] { puts $report [join $entry \t] }
+close $report
+puts "scan_swap: $swapped flops now scan flops, [llength $unswapped] without a scan twin left out"

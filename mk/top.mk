@@ -64,14 +64,9 @@ $(TOP_DIR)/groute.hash: $(TOP_DIR)/place.odb $(TOP_GROUTE_IN) FORCE
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.hash
 	$(call run_layout,flow/$(TOP)/groute.tcl,$(TOP_DIR)/logs/groute.log,$(TOP_ENV))
 
-# Picture of the placed top, drawn by OpenROAD from the DEF and scaled down
-doc/images/$(TOP)_placed.png: $(TOP_DIR)/place.odb flow/$(TOP)/picture.tcl
-	mkdir -p $(dir $@) $(TOP_DIR)/logs
-	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES)' PICTURE_DEF=$(TOP_DIR)/place.def \
-		PICTURE_PNG=$(TOP_DIR)/place_full.png \
-		openroad -no_init -no_splash -threads $(THREADS) -exit flow/$(TOP)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
-		|| { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
-	convert $(TOP_DIR)/place_full.png -resize 900x -strip $@
+# Picture of the placed top, drawn by OpenROAD from the DEF
+doc/images/$(TOP)_placed.png: $(TOP_DIR)/place.odb flow/picture.tcl
+	@$(call draw_picture,$(TOP_DIR),$(TOP_LEF_FILES),$@,900)
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_DIR)/place.odb

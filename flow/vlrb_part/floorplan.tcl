@@ -102,8 +102,8 @@ set east_control [sort_bits [ports_matching {rst_n scan_en test_mode cfg_* stat_
 
 # Scan chains are cut from upright stripes of the middle band, west to east (see
 # the stitch), so each chain's pair of scan pins goes under its own stripe.
-set scan_ins [sort_bits [ports_matching scan_in*]]
-set scan_outs [sort_bits [ports_matching scan_out*]]
+set scan_ins $scan_in_ports
+set scan_outs $scan_out_ports
 set band_west [expr {$macro_width + $macro_halo}]
 set stripe [expr {($core_width - 2 * $band_west) / [llength $scan_ins]}]
 set blocked [strap_intervals $pin_layer]

@@ -17,11 +17,17 @@ set pin_depth 0.5
 set north_band 10.0                  ;# M6 band kept free for the top's wiring
 set top_layer M6
 
+# SCAN
+set scan_chain_count 32
+set scan_in_ports [bus_bits scan_in 0 [expr {$scan_chain_count - 1}]]
+set scan_out_ports [bus_bits scan_out 0 [expr {$scan_chain_count - 1}]]
+
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PLACEMENT
 set place_density 0.62
+set lane_band 15.0                   ;# lane output register within this of the north edge
 set setup_margin 0
 set area_per_period 20

@@ -18,6 +18,46 @@ write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$c
 # The top may route only over the north band on M6, so the abstract blocks the
 # base layers and M1 to M5 over the whole partition, and M6 up to the band. The
 # band's own blockage, which keeps the partition's wiring out, is left out for that.
+# On the pin layer every pin keeps a notch, one spacing wider than the pin and
+# one spacing deeper, so that the top's wires reach it from outside the die.
+proc obstruct_around_pins {layer die} {
+    set spacing [$layer getSpacing]
+    set south_depth 0
+    set north_depth 0
+    set south_cuts {}
+    set north_cuts {}
+    foreach bterm [[db_block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne $layer} continue
+                set cut [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+                if {[$box yMin] == [$die yMin]} {
+                    lappend south_cuts $cut
+                    set south_depth [expr {max($south_depth, [$box yMax] - [$die yMin] + $spacing)}]
+                } elseif {[$box yMax] == [$die yMax]} {
+                    lappend north_cuts $cut
+                    set north_depth [expr {max($north_depth, [$die yMax] - [$box yMin] + $spacing)}]
+                } else {
+                    error "views: pin [$bterm getName] on [$layer getName] is on neither the south nor the north edge"
+                }
+            }
+        }
+    }
+
+    set south_top [expr {[$die yMin] + $south_depth}]
+    set north_bottom [expr {[$die yMax] - $north_depth}]
+    odb::dbObstruction_create [db_block] $layer [$die xMin] $south_top [$die xMax] $north_bottom
+    foreach {cuts y0 y1} [list $south_cuts [$die yMin] $south_top $north_cuts $north_bottom [$die yMax]] {
+        set x [$die xMin]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut low high
+            if {$low > $x} { odb::dbObstruction_create [db_block] $layer $x $y0 $low $y1 }
+            set x [expr {max($x, $high)}]
+        }
+        if {$x < [$die xMax]} { odb::dbObstruction_create [db_block] $layer $x $y0 [$die xMax] $y1 }
+    }
+}
+
 if {$corner eq "slow"} {
     foreach obstruction [[db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
     set die [[db_block] getDieArea]
@@ -26,8 +66,13 @@ if {$corner eq "slow"} {
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] ni {ROUTING IMPLANT MASTERSLICE}} continue
         if {[$layer getRoutingLevel] > $top_level} continue
+        if {[$layer getName] eq $pin_layer} {
+            obstruct_around_pins $layer $die
+            continue
+        }
         set top [expr {[$layer getName] eq $top_layer ? $band_bottom : [$die yMax]}]
         odb::dbObstruction_create [db_block] $layer [$die xMin] [$die yMin] [$die xMax] $top
     }
-    write_abstract_lef $build_dir/views/$design.lef
+    # The default bloat grows the shapes back over the notches, so none is asked for.
+    write_abstract_lef -bloat_factor 0 $build_dir/views/$design.lef
 }

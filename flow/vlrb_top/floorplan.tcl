@@ -181,11 +181,22 @@ source flow/vlrb_top/pdn.tcl
 # supply strap of its layer reaches.
 proc bits {patterns} { return [sort_bits [ports_matching $patterns]] }
 
-proc scan_bits {first last} {
+proc scan_pairs {ins outs} {
     set pins {}
-    for {set bit $first} {$bit <= $last} {incr bit} { lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+    foreach in $ins out $outs { lappend pins $in $out }
     return $pins
 }
+
+proc part_scan {q} {
+    set first [expr {$q * $::part_chain_count}]
+    set last [expr {$first + $::part_chain_count - 1}]
+    return [scan_pairs [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
+}
+
+set own_half [expr {$scan_chain_count / 2}]
+set own_scan_west [scan_pairs [lrange $scan_in_ports 0 [expr {$own_half - 1}]] \
+    [lrange $scan_out_ports 0 [expr {$own_half - 1}]]]
+set own_scan_east [scan_pairs [lrange $scan_in_ports $own_half end] [lrange $scan_out_ports $own_half end]]
 
 set m5_straps [strap_intervals M5]
 set m4_straps [strap_intervals M4]
@@ -224,12 +235,12 @@ place_pin_row {clk rst_n} south 1.0 [expr {$part0_west - 1.0}] M5 $m5_straps
 
 # response links under their partitions, and each partition's scan chains under
 # it; the top's own chains share the south edge under u_part0 and u_part3
-place_pin_row [concat [scan_bits 0 31] [scan_bits 128 143]] south $part0_west $part0_east M5 $m5_straps
-place_pin_row [concat [bits {rsp0_valid rsp0_tag* rsp0_data* rsp0_credit}] [scan_bits 32 63]] \
+place_pin_row [concat [part_scan 0] $own_scan_west] south $part0_west $part0_east M5 $m5_straps
+place_pin_row [concat [bits {rsp0_valid rsp0_tag* rsp0_data* rsp0_credit}] [part_scan 1]] \
     south $part1_west $part1_east M5 $m5_straps
-place_pin_row [concat [bits {rsp1_valid rsp1_tag* rsp1_data* rsp1_credit}] [scan_bits 64 95]] \
+place_pin_row [concat [bits {rsp1_valid rsp1_tag* rsp1_data* rsp1_credit}] [part_scan 2]] \
     south $part2_west $part2_east M5 $m5_straps
-place_pin_row [concat [scan_bits 96 127] [scan_bits 144 159]] south $part3_west $part3_east M5 $m5_straps
+place_pin_row [concat [part_scan 3] $own_scan_east] south $part3_west $part3_east M5 $m5_straps
 
 # scan enable and test mode in the middle, where their buffer trees start
 place_pin_row {scan_en test_mode} south [expr {$middle - 3}] [expr {$middle + 3}] M5 $m5_straps
