@@ -36,3 +36,39 @@ sim-all: $(SIM_BINARY)
 # RGS_DEPTH 2 and 16, each from its own copy of the RTL
 sim-depth:
 	tests/depth_regression.sh
+
+# FOUR-STATE RESET CHECK
+# Poppy's own four-state simulation, from power-up with every register and input unknown.
+# xcheck-fails runs it on a copy of the RTL whose lane tag register has lost its reset, and
+# passes only when the check reports that output unknown and ends normally.
+XCHECK_DIR ?= build/xcheck
+XCHECK_BENCH := tb/cells/ICGx2_ASAP7_75t_R.sv tests/xcheck_tb.sv
+
+# $(call xcheck_run,RTL_DIR,DIR) leaves DIR/xcheck.log, whose last line is the exit status
+xcheck_run = mkdir -p $(2) && \
+	printf '%s\n' $(patsubst rtl/%,$(1)/%,$(call design_list,d["files"])) $(XCHECK_BENCH) > $(2)/files.f && \
+	{ timeout 120 poppy sim -f $(2)/files.f --top xcheck_tb --timescale 1ns/1ps \
+		--threads $(THREADS) --build-threads $(THREADS) > $(2)/xcheck.log 2>&1; echo "exit $$?" >> $(2)/xcheck.log; }; \
+	grep -E '^XCHECK' $(2)/xcheck.log | sed 's/^/$(notdir $(2)): /' || true
+
+# $(call xcheck_verdict,LOG) is the log's last verdict line
+xcheck_verdict = $$(grep -E '^XCHECK (PASS|FAIL)' $(1) | tail -n 1)
+
+.PHONY: xcheck xcheck-fails
+xcheck:
+	@$(call xcheck_run,rtl,$(XCHECK_DIR)/design)
+	@tail -n 1 $(XCHECK_DIR)/design/xcheck.log | grep -qx 'exit 0' \
+		&& test "$(call xcheck_verdict,$(XCHECK_DIR)/design/xcheck.log)" = 'XCHECK PASS' \
+		|| { echo "xcheck: failed, see $(XCHECK_DIR)/design/xcheck.log"; false; }
+
+xcheck-fails:
+	@rm -rf $(XCHECK_DIR)/broken
+	@mkdir -p $(XCHECK_DIR)/broken
+	@cp -r rtl $(XCHECK_DIR)/broken/rtl
+	@tests/cases/drop_lane_tag_reset.sh $(XCHECK_DIR)/broken/rtl
+	@$(call xcheck_run,$(XCHECK_DIR)/broken/rtl,$(XCHECK_DIR)/broken)
+	@tail -n 1 $(XCHECK_DIR)/broken/xcheck.log | grep -qx 'exit 0' \
+		&& grep -qE '^XCHECK unknown lane[0-3]_tag ' $(XCHECK_DIR)/broken/xcheck.log \
+		&& echo "$(call xcheck_verdict,$(XCHECK_DIR)/broken/xcheck.log)" | grep -qE '^XCHECK FAIL [0-9]+ unknown control output samples$$' \
+		&& echo "xcheck-fails: the check caught the lane tag without its reset" \
+		|| { echo "xcheck-fails: the check did not report the lane tag without its reset, see $(XCHECK_DIR)/broken/xcheck.log"; false; }
