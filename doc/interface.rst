@@ -125,6 +125,10 @@ group.
   for that slot.
 * Lane positions past L in a partial quarter carry whatever the link
   delivered.
+* Between transfers ``laneQ_last`` is low, and ``laneQ_tag`` and
+  ``laneQ_data`` keep the values of bus Q's last transfer. After a core
+  reset ``laneQ_tag`` is zero and ``laneQ_data`` is undefined until the bus's
+  first transfer.
 * Lane-ready rule: a transfer at edge t happens only if ``lane_ready`` was
   high at edge t-6. The delay is exactly 6 for every release. The block
   releases a group when it is complete and ``lane_ready`` allows it, and a
@@ -152,7 +156,9 @@ synchronized acknowledge is low.
 * An unmapped address completes with ``apb_pslverr`` high. A read returns
   zero and a write is ignored.
 * A write to a read-only register is ignored without an error.
-* ``apb_paddr[1:0]`` are ignored.
+* ``apb_paddr[1:0]`` are ignored. All of ``apb_paddr[11:2]`` is decoded,
+  so the registers do not repeat at higher addresses, and every word that
+  the register table does not list is unmapped.
 * An access that completes with ``apb_pslverr`` high has no effect.
 
 Registers
@@ -196,7 +202,9 @@ live in the ``clk`` domain. A read returns the value at the core cycle that
 executes it. A write of 1 to an ERROR bit clears it, and a write of 0 leaves
 it. ERROR_TAG records the first link beat error (UNALLOCATED, PAST_LENGTH
 or NO_CREDIT) after all ERROR bits were last clear, and keeps it until the
-next such error. DUPLICATE and BAD_LENGTH do not write it. A change of
+next such error. DUPLICATE and BAD_LENGTH do not write it, and a DUPLICATE
+or BAD_LENGTH before that first beat error does not stop it being recorded.
+Clearing ERROR leaves ERROR_TAG as it is. A change of
 RGS_WINDOW applies to later fills, and entries already cached stay.
 
 Errors

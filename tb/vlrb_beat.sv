@@ -4,11 +4,13 @@ class vlrb_beat;
   logic [511:0] data;
   longint not_before;             // first core edge at which it may be sampled
   bit without_credit;             // sent even when the partner holds no credit
+  longint rank;                   // place in the partner's queue, for reordered traffic
 
   function new(bit [9:0] tag, logic [511:0] data, longint not_before, bit without_credit = 0);
     this.tag = tag;
     this.data = data;
     this.not_before = not_before;
     this.without_credit = without_credit;
+    rank = 0;
   endfunction
 endclass

@@ -33,6 +33,16 @@ class vlrb_link_partner;
     waiting.push_back(beat);
   endfunction
 
+  // Ahead of every waiting beat of a higher rank
+  function void insert(vlrb_beat beat);
+    for (int index = 0; index < waiting.size(); index++)
+      if (waiting[index].rank > beat.rank) begin
+        waiting.insert(index, beat);
+        return;
+      end
+    waiting.push_back(beat);
+  endfunction
+
   function bit idle();
     return waiting.size() == 0;
   endfunction

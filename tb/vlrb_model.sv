@@ -18,7 +18,7 @@ class vlrb_model;
 
   bit [4:0] error;
   bit [16:0] error_tag;
-  bit error_tag_known;            // the first error since ERROR was clear was a link's beat error
+  bit tag_held;                   // a link's beat error was recorded since ERROR was last clear
 
   int block_credits [2];          // the block's view of each partner's credits
   longint fills [2];              // beats sampled at the pins since the counters were cleared
@@ -40,7 +40,7 @@ class vlrb_model;
     loads = 0;
     error = 0;
     error_tag = 0;
-    error_tag_known = 0;
+    tag_held = 0;
     block_credits[0] = 0;
     block_credits[1] = 0;
     clear_counts();
@@ -55,11 +55,12 @@ class vlrb_model;
   endfunction
 
   // ERRORS
-  // ERROR_TAG is predicted only when a link's beat error was the first since ERROR was clear.
+  // ERROR_TAG takes the first link beat error after ERROR was last all clear, even when a
+  // DUPLICATE or BAD_LENGTH came before it, and keeps its value across a clear.
   function void flag(int which, bit from_link, bit [9:0] tag, int link);
-    if (error == 0) begin
-      error_tag_known = from_link;
+    if (from_link && !tag_held) begin
       error_tag = {link[0], 6'd0, tag};
+      tag_held = 1;
     end
     error[which] = 1;
   endfunction
@@ -67,7 +68,7 @@ class vlrb_model;
   function void clear_errors(bit [31:0] mask);
     error &= ~mask[4:0];
     if (error == 0)
-      error_tag_known = 0;
+      tag_held = 0;
   endfunction
 
   // DISPATCH

@@ -22,6 +22,7 @@ module vlrb_tb;
   localparam int STREAM = 1;      // unit stride, beats alternate between the links
   localparam int HALVES = 2;      // link 0 carries quarters 0 and 1, link 1 quarters 2 and 3
   localparam int SCATTER = 3;     // random order, link and delay
+  localparam int REORDERED = 4;   // unit stride, out of order within a few groups
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
@@ -148,12 +149,18 @@ module vlrb_tb;
   logic [2047:0] lane_data_seen = 0;
   vlrb_beat sent [2];             // beats on the pins for the next edge
 
+  // Lane buses between transfers: last low, tag and data as at the bus's last transfer
+  bit [31:0] idle_tag = 0;        // zero after a core reset
+  logic [2047:0] idle_data = 0;
+  bit [3:0] idle_data_known = 0;  // undefined after a core reset until the first transfer
+
   int disp_queue [$];             // lengths waiting at the sequencer, as driven on disp_len
   bit auto_dispatch = 0;
   int auto_length = 256;          // 0 picks a random length
   int traffic = BY_HAND;
   int halves_lag = 0;
   int scatter_spread = 32;
+  int reorder_groups = 4;
   int stream_link = 0;
   int ready_mode = READY_LOW;
   int ready_percent = 100;
@@ -251,6 +258,8 @@ module vlrb_tb;
     for (int index = 0; index < 64; index++)
       ready_history[index] = 0;
     exact = 0;
+    idle_tag = 0;
+    idle_data_known = 0;
   endfunction
 
   function automatic void commit_edge();
@@ -309,7 +318,28 @@ module vlrb_tb;
       fail($sformatf("head 0x%02h complete and lane_ready high 6 edges before, but no release at edge %0d",
                      model.head_tag(), since));
     end
+    check_idle_lanes(since);
     note_model();
+  endfunction
+
+  // A bus without a transfer keeps its tag and data, with last low. The partition's
+  // lane register is reset three edges after rst_n falls, so the first edges are skipped.
+  function automatic void check_idle_lanes(longint since);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (lane_valid_seen[quarter]) begin
+        idle_tag[8*quarter +: 8] = lane_tag_seen[8*quarter +: 8];
+        idle_data[512*quarter +: 512] = lane_data_seen[512*quarter +: 512];
+        idle_data_known[quarter] = 1;
+      end else if (since > 3) begin
+        if (lane_last_seen[quarter])
+          fail($sformatf("lane%0d_last high without a transfer at edge %0d", quarter, since));
+        if (lane_tag_seen[8*quarter +: 8] != idle_tag[8*quarter +: 8])
+          fail($sformatf("lane%0d_tag changed to 0x%02h without a transfer at edge %0d, expected 0x%02h", quarter,
+                         lane_tag_seen[8*quarter +: 8], since, idle_tag[8*quarter +: 8]));
+        if (idle_data_known[quarter] && lane_data_seen[512*quarter +: 512] !== idle_data[512*quarter +: 512])
+          fail($sformatf("lane%0d_data changed without a transfer at edge %0d", quarter, since));
+      end
+    end
   endfunction
 
   // Inputs for the next edge, and the outputs that the partners see at it
@@ -400,10 +430,46 @@ module vlrb_tb;
     partner[link].push(beat);
   endfunction
 
+  function automatic void shuffle(ref int order [$]);
+    int swap;
+    int index;
+
+    for (int position = order.size() - 1; position > 0; position--) begin
+      index = $urandom_range(position);
+      swap = order[index];
+      order[index] = order[position];
+      order[position] = swap;
+    end
+  endfunction
+
+  // Each group's quarters are split two to a link at random. A link ranks its beats by
+  // their place plus a random lag of up to two places a group, so that they return out of
+  // order within about reorder_groups groups.
+  longint link_sequence [2] = '{0, 0};
+
+  function automatic void queue_reordered(vlrb_load load, longint not_before);
+    int quarters [$];
+    int link;
+    vlrb_beat beat;
+
+    for (int group = 0; group < load.groups(); group++) begin
+      quarters = '{0, 1, 2, 3};
+      shuffle(quarters);
+      foreach (quarters[position])
+        if (load.present(group, quarters[position])) begin
+          link = position / 2;
+          beat = new(load.tag(4 * group + quarters[position]), load.data[4 * group + quarters[position]], not_before);
+          beat.rank = link_sequence[link] + $urandom_range(2 * reorder_groups - 1);
+          link_sequence[link]++;
+          partner[link].insert(beat);
+          load.queued[4 * group + quarters[position]] = 1;
+        end
+    end
+  endfunction
+
   // Beats of a new load, as the traffic mode orders them
   function automatic void dispatched(vlrb_load load, longint edge_now);
     int order [$];
-    int swap;
     int index;
 
     case (traffic)
@@ -421,15 +487,12 @@ module vlrb_tb;
         for (index = 0; index < 32; index++)
           if (load.present(index / 4, index % 4))
             order.push_back(index);
-        for (int position = order.size() - 1; position > 0; position--) begin
-          index = $urandom_range(position);
-          swap = order[index];
-          order[index] = order[position];
-          order[position] = swap;
-        end
+        shuffle(order);
         foreach (order[position])
           queue_beat($urandom_range(1), load, order[position], edge_now + 4 + $urandom_range(scatter_spread));
       end
+      REORDERED:
+        queue_reordered(load, edge_now + 4);
       default: ;
     endcase
   endfunction
@@ -649,6 +712,14 @@ module vlrb_tb;
       fail($sformatf("APB read of 0x%03h with pslverr returned 0x%08h, not zero", address, rdata));
   endtask
 
+  function automatic bit is_mapped(bit [11:0] address);
+    case (address & 12'hFFC)
+      ID, CONFIG, STATUS, ERROR, ERROR_TAG, COUNT_CLEAR, CYCLES, FILLS0, FILLS1, RELEASES, STALLS: return 1;
+      RGS_HITS, RGS_HITS + 12'h004, RGS_HITS + 12'h008, RGS_HITS + 12'h00C: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   task automatic apb_read(input bit [11:0] address, output bit [31:0] rdata);
     bit error;
     bit aborted;
@@ -685,7 +756,7 @@ module vlrb_tb;
     apb_access(write, address, wdata, rdata, error, aborted);
     if (!error || aborted || rdata != 0)
       fail($sformatf("%s: %s of 0x%03h gave pslverr %0d, data 0x%08h, aborted %0d; expected pslverr and zero",
-                     what, write ? "write" : "read", address, error, rdata, aborted));
+                     what, write ? string'("write") : string'("read"), address, error, rdata, aborted));
   endtask
 
   // COUNTERS
@@ -722,11 +793,9 @@ module vlrb_tb;
     apb_expect(ERROR, expected, what);
     if (model.error != expected)
       fail($sformatf("%s: the model predicts ERROR 0x%02h, the test 0x%02h", what, model.error, expected));
-    if (model.error_tag_known) begin
-      apb_read(ERROR_TAG, value);
-      if (value != model.error_tag)
-        fail($sformatf("%s: ERROR_TAG reads 0x%05h, expected 0x%05h", what, value, model.error_tag));
-    end
+    apb_read(ERROR_TAG, value);
+    if (value != model.error_tag)
+      fail($sformatf("%s: ERROR_TAG reads 0x%05h, expected 0x%05h", what, value, model.error_tag));
   endtask
 
   task automatic clear_errors(bit [31:0] mask);
@@ -736,7 +805,8 @@ module vlrb_tb;
 
   // PACED LOADS
   // One group at a time, each sent only after the previous one left, so that every fill lies
-  // in the caching window and is still in the store when its release reads it.
+  // in the caching window and is still in the store when its release reads it. A partition
+  // takes its quarter from the two links by turns.
   int hits [4];
 
   task automatic paced_load(int length);
@@ -749,7 +819,7 @@ module vlrb_tb;
       count = model.releases + 1;
       for (int quarter = 0; quarter < 4; quarter++)
         if (load.present(group, quarter)) begin
-          queue_beat(quarter / 2, load, 4 * group + quarter, core_edge + 2 + quarter % 2);
+          queue_beat((quarter / 2) ^ (group % 2), load, 4 * group + quarter, core_edge + 2 + quarter % 2);
           hits[quarter]++;
         end
       wait_releases(count);
@@ -775,6 +845,133 @@ module vlrb_tb;
       for (int group = 0; group < window && group < load.groups(); group++)
         if (load.present(group, quarter))
           hits[quarter]++;
+  endtask
+
+  task automatic read_hits(output bit [31:0] count [4]);
+    for (int quarter = 0; quarter < 4; quarter++)
+      apb_read(RGS_HITS + 12'(4 * quarter), count[quarter]);
+  endtask
+
+  // Groups 4 to 23, 32 to 35, 64 to 67, 128 to 131 and 252 to 255 ahead of a held head are
+  // sent with a window of 4, so that each bit of the distance must keep them out of the
+  // store. The near groups follow with caching off, and no release may hit.
+  task automatic far_fills();
+    int distances [$];
+    bit [31:0] start_count [4];
+    bit [31:0] end_count [4];
+    vlrb_load load;
+    int target;
+    int head;
+    int linear;
+
+    for (int distance = 4; distance < 24; distance++)
+      distances.push_back(distance);
+    foreach (distances[position])
+      if (position < 4)
+        for (int bit_index = 5; bit_index < 8; bit_index++)
+          distances.push_back((1 << bit_index) + position);
+    for (int distance = 252; distance < 256; distance++)
+      distances.push_back(distance);
+
+    traffic = BY_HAND;
+    partner[0].window = 1;
+    partner[1].window = 1;
+    ready_mode = READY_LOW;
+    target = model.loads + 32;
+    for (int count = 0; count < 32; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(target);
+    read_hits(start_count);
+    apb_write(CONFIG, 4);
+    head = model.head_tag();
+    foreach (distances[position]) begin
+      linear = (head + distances[position]) % 256;
+      load = model.slot_load[linear / 8];
+      for (int quarter = 0; quarter < 4; quarter++)
+        queue_beat((quarter + distances[position]) % 2, load, 4 * (linear % 8) + quarter, core_edge + 2);
+    end
+    wait_sent();
+    step(12);
+    apb_write(CONFIG, 0);
+    queue_rest(core_edge + 2);
+    drain(8000);
+    read_hits(end_count);
+    for (int quarter = 0; quarter < 4; quarter++)
+      if (end_count[quarter] != start_count[quarter])
+        fail($sformatf("RGS_HITS%0d rose by %0d for fills outside the caching window", quarter,
+                       end_count[quarter] - start_count[quarter]));
+    apb_write(CONFIG, WINDOW_RESET);
+  endtask
+
+  // Twenty groups are cached while the lanes hold the head, then released one at a time.
+  // FIFO replacement keeps the newest, so each partition must hit on the last D releases
+  // alone, with D the same in all four and within the legal depths 2 to 16. Partition q
+  // takes group g from link (q + g + parity) mod 2, so that the two passes write every
+  // entry from both ports.
+  task automatic fifo_order(int parity);
+    bit [31:0] count [4];
+    bit [31:0] value [4];
+    bit hit [4][20];
+    int depth [4];
+    vlrb_load load;
+    int target;
+    int head;
+    int linear;
+
+    traffic = BY_HAND;
+    partner[0].window = 1;
+    partner[1].window = 1;
+    ready_mode = READY_LOW;
+    apb_write(CONFIG, 31);
+    target = model.loads + 3;
+    for (int count = 0; count < 3; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(target);
+    head = model.head_tag();
+    for (int group = 0; group < 20; group++) begin
+      linear = (head + group) % 256;
+      load = model.slot_load[linear / 8];
+      for (int quarter = 0; quarter < 4; quarter++)
+        queue_beat((quarter + group + parity) % 2, load, 4 * (linear % 8) + quarter, core_edge + 2);
+    end
+    wait_sent();
+    step(12);
+
+    // One lane_ready pulse a release, set up just after an edge
+    read_hits(count);
+    for (int release_index = 0; release_index < 20; release_index++) begin
+      step();
+      ready_mode = READY_HIGH;
+      step();
+      ready_mode = READY_LOW;
+      wait_releases(model.releases + 1, 40);
+      step(4);
+      read_hits(value);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (value[quarter] - count[quarter] > 1)
+          fail($sformatf("RGS_HITS%0d rose by %0d on one release", quarter, value[quarter] - count[quarter]));
+        hit[quarter][release_index] = value[quarter] != count[quarter];
+        count[quarter] = value[quarter];
+      end
+    end
+
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      depth[quarter] = 0;
+      for (int release_index = 0; release_index < 20; release_index++)
+        depth[quarter] += hit[quarter][release_index];
+      for (int release_index = 0; release_index < 20; release_index++)
+        if (hit[quarter][release_index] != (release_index >= 20 - depth[quarter])) begin
+          fail($sformatf("partition %0d, pass %0d: release %0d of 20 %s the store, against FIFO order", quarter, parity,
+                         release_index, hit[quarter][release_index] ? string'("hit") : string'("missed")));
+          break;
+        end
+    end
+    if (depth[0] < 2 || depth[0] > 16 || depth[1] != depth[0] || depth[2] != depth[0] || depth[3] != depth[0])
+      fail($sformatf("pass %0d: the partitions hit on %0d, %0d, %0d and %0d of 20 held groups, expected one count from 2 to 16",
+                     parity, depth[0], depth[1], depth[2], depth[3]));
+    apb_write(CONFIG, WINDOW_RESET);
+    queue_rest(core_edge + 2);
+    drain();
   endtask
 
   task automatic check_hits(string what);
@@ -825,7 +1022,7 @@ module vlrb_tb;
     real fills_per_cycle;
 
     clear_counters();
-    traffic = STREAM;
+    traffic = REORDERED;
     ready_mode = READY_HIGH;
     auto_length = 256;
     auto_dispatch = 1;
@@ -897,6 +1094,8 @@ module vlrb_tb;
     int lengths [$];
     int swap;
     int index;
+    int target;
+    longint at;
 
     // A single beat on an idle block
     ready_mode = READY_HIGH;
@@ -937,6 +1136,27 @@ module vlrb_tb;
     drain(6000);
     if (most_in_flight != 32)
       fail($sformatf("at most %0d slots were in flight, expected 32", most_in_flight));
+
+    // A dispatch of the slot after next, at each edge around the one at which the head
+    // leaves its slot. Release select reloads that slot's entry at the same edge, and must
+    // take the new allocation rather than the old table.
+    traffic = BY_HAND;
+    partner[0].window = 1;
+    partner[1].window = 1;
+    ready_mode = READY_HIGH;
+    for (int offset = 0; offset < 12; offset++) begin
+      target = model.loads + 2;
+      disp_queue.push_back(8);
+      disp_queue.push_back(8);
+      wait_dispatched(target);
+      at = core_edge + 2;
+      queue_beat(0, model.pending[0], 0, at);
+      while (core_edge < at + offset)
+        step();
+      dispatch(8);
+      queue_rest(core_edge + 2);
+      drain();
+    end
     check_counters("lengths");
     check_errors(0, "lengths");
   endtask
@@ -1144,6 +1364,13 @@ module vlrb_tb;
     clear_errors(32'h1);
     check_errors(0, "ERROR cleared by writing one");
 
+    // Beat errors on both links at one edge: ERROR_TAG takes link 0's
+    queue_raw(1, {5'd11, 3'd3, 2'd2}, core_edge + 2);
+    queue_raw(0, {5'd12, 3'd5, 2'd1}, core_edge + 2);
+    step(20);
+    check_errors(5'b00001, "beat errors on both links at one edge");
+    clear_errors(32'h1);
+
     // Past the length of 100 elements
     queue_raw(0, {5'd0, 3'd3, 2'd1}, core_edge + 2);
     step(20);
@@ -1174,24 +1401,44 @@ module vlrb_tb;
     queue_beat(1, load, 1, core_edge + 2);
     step(20);
     check_errors(5'b00100, "a quarter sent twice");
-    clear_errors(32'h4);
+
+    // A beat error after a DUPLICATE is still the first that ERROR_TAG can take, and
+    // ERROR_TAG keeps it once ERROR is clear
+    queue_raw(0, {5'd27, 3'd4, 2'd2}, core_edge + 2);
+    step(20);
+    check_errors(5'b00101, "a beat error after a DUPLICATE");
+    clear_errors(32'h1F);
+    check_errors(0, "ERROR cleared, ERROR_TAG kept");
     queue_rest(core_edge + 2);
     drain();
     apb_write(CONFIG, WINDOW_RESET);
     check_counters("illegal");
 
-    // Beats before the block has returned any credit
+    // A core reset clears ERROR_TAG, and the error that it held
+    queue_raw(1, {5'd26, 3'd1, 2'd0}, core_edge + 2);
+    step(20);
+    check_errors(5'b00001, "a beat error before a core reset");
+    core_reset(period_ns * 0.4, 4);
+    wait_credits();
+    check_errors(0, "after a core reset");
+    queue_raw(0, {5'd25, 3'd6, 2'd3}, core_edge + 2);
+    step(20);
+    check_errors(5'b00001, "a beat error left set across the next core reset");
+
+    // Beats before the block has returned any credit, after a bad length: ERROR_TAG
+    // takes the first of them
     core_reset(period_ns * 0.6, 5);
+    disp_queue.push_back(0);
     disp_queue.push_back(32);
-    wait_dispatched(1);
-    load = model.pending[0];
+    wait_dispatched(2);
+    load = model.pending[1];
     if (since_release() > 11)
       fail("the dispatch after the reset came too late to send beats before the first credit");
     queue_raw(1, load.tag(2), core_edge + 2, 1);
     queue_raw(1, load.tag(1), core_edge + 3, 1);
     step(34);
-    check_errors(5'b01000, "beats without credit");
-    clear_errors(32'h8);
+    check_errors(5'b11000, "a bad length, then beats without credit");
+    clear_errors(32'h18);
     queue_rest(core_edge + 2);
     drain();
     check_counters("no credit");
@@ -1200,7 +1447,9 @@ module vlrb_tb;
   task automatic run_apb();
     bit [31:0] value;
     bit [31:0] previous;
-    bit [11:0] unmapped [9] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h050, 12'h0FC, 12'h400, 12'hFFC};
+    bit [11:0] mapped [$];
+    bit [11:0] alias_address;
+    bit [31:0] fills_before;
     bit [31:0] patterns [5] = '{32'h0, 32'hFFFF_FFFF, 32'h15, 32'h0A, 32'h1F};
 
     apb_expect(ID, ID_VALUE, "ID");
@@ -1227,16 +1476,43 @@ module vlrb_tb;
     if (value <= previous)
       fail($sformatf("CYCLES went from %0d to %0d after a write", previous, value));
 
-    // Unmapped addresses
-    foreach (unmapped[position]) begin
-      apb_refused(0, unmapped[position], 0, "unmapped address");
-      apb_refused(1, unmapped[position], 32'hFFFF_FFFF, "unmapped address");
-    end
+    // The byte offset within a word is ignored
+    apb_expect(ID | 12'h003, ID_VALUE, "ID at byte offset 3");
+    apb_write(CONFIG | 12'h002, 32'h1B);
+    apb_expect(CONFIG | 12'h001, 32'h1B, "CONFIG written and read at byte offsets");
+    apb_write(CONFIG, WINDOW_RESET);
+
+    // Unmapped addresses: every word below 0x080 that the map leaves out, then each mapped
+    // word with one of address bits 7 to 11 set, so that no address bit may go undecoded.
+    // Writes carry values that would show if they reached a register.
+    for (int address = 0; address < 12'h080; address += 4)
+      if (!is_mapped(12'(address))) begin
+        apb_refused(0, 12'(address), 0, "unmapped address");
+        apb_refused(1, 12'(address), 32'hFFFF_FFFF, "unmapped address");
+      end
+    for (int address = 0; address < 12'h080; address += 4)
+      if (is_mapped(12'(address)))
+        mapped.push_back(12'(address));
+    dispatch(8);
+    queue_raw(0, {5'd23, 3'd0, 2'd0}, core_edge + 2);
+    step(20);
+    apb_read(FILLS0, fills_before);
+    foreach (mapped[position])
+      for (int bit_index = 7; bit_index < 12; bit_index++) begin
+        alias_address = mapped[position] | (12'd1 << bit_index);
+        apb_refused(0, alias_address, 0, "mapped word with a high address bit");
+        if (mapped[position] inside {CONFIG, ERROR, COUNT_CLEAR})
+          apb_refused(1, alias_address, 32'hFFFF_FFFF, "mapped word with a high address bit");
+      end
     apb_expect(CONFIG, WINDOW_RESET, "CONFIG after writes to unmapped addresses");
-    apb_expect(ERROR, 0, "ERROR after writes to unmapped addresses");
+    check_errors(5'b00001, "ERROR after writes of ones to unmapped addresses");
+    apb_expect(FILLS0, fills_before, "FILLS0 after writes of ones to unmapped addresses");
     apb_read(CYCLES, value);
     if (value <= previous)
       fail("CYCLES cleared by a write to an unmapped address");
+    clear_errors(32'h1);
+    queue_rest(core_edge + 2);
+    drain();
 
     // STATUS with loads in flight
     ready_mode = READY_LOW;
@@ -1546,6 +1822,11 @@ module vlrb_tb;
     drain();
     check_hits("paced and held loads");
     check_counters("mixed");
+
+    far_fills();
+    fifo_order(0);
+    fifo_order(1);
+    check_errors(0, "mixed");
   endtask
 
   // MAIN
