@@ -265,6 +265,19 @@ remove them.
   removed, because it judges control outputs only. Lane data then stays
   unknown until the first transfer, which the interface allows.
 
+Responses from before a core reset
+----------------------------------
+
+The link partners drop every response still owed when ``rst_n`` is
+asserted, as the specification requires of the memory side. Every beat
+carries the count of core resets seen when it was requested, and the
+testbench fails if a beat sent after a reset was requested before it. The
+``core_reset`` run holds one response of slot 0 for 400 edges across its
+first reset. A copy of the testbench whose partner keeps what it owed
+fails that run with "link 0 sent tag 0x016, requested before the last core
+reset". The block itself cannot tell such a beat from a legal one, so this
+checks the rule at the link, not a function of the block.
+
 Weaknesses
 ----------
 

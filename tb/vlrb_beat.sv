@@ -5,6 +5,8 @@ class vlrb_beat;
   longint not_before;             // first core edge at which it may be sampled
   bit without_credit;             // sent even when the partner holds no credit
   longint rank;                   // place in the partner's queue, for reordered traffic
+  int epoch;                      // core resets seen before the beat was requested
+  static int resets = 0;
 
   function new(bit [9:0] tag, logic [511:0] data, longint not_before, bit without_credit = 0);
     this.tag = tag;
@@ -12,5 +14,6 @@ class vlrb_beat;
     this.not_before = not_before;
     this.without_credit = without_credit;
     rank = 0;
+    epoch = resets;
   endfunction
 endclass

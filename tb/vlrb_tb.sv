@@ -252,6 +252,7 @@ module vlrb_tb;
 
   // The partners clear their counts and the memory side drops what it still owed.
   function automatic void enter_reset();
+    vlrb_beat::resets++;
     model.reset();
     partner[0].reset();
     partner[1].reset();
@@ -361,6 +362,11 @@ module vlrb_tb;
       for (int link = 0; link < 2; link++)
         sent[link] = partner[link].next(core_edge + 1);
     end
+
+    // The memory side must drop every response requested before a core reset
+    for (int link = 0; link < 2; link++)
+      if (sent[link] != null && sent[link].epoch != vlrb_beat::resets)
+        fail($sformatf("link %0d sent tag 0x%03h, requested before the last core reset", link, sent[link].tag));
 
     // Plain ifs, because coverage builds evaluate both arms of a ?: on a null handle
     rsp0_valid = 1'b0;
@@ -1603,6 +1609,7 @@ module vlrb_tb;
     traffic = STREAM;
     ready_mode = READY_HIGH;
     dispatch(256);
+    queue_raw(0, {5'd0, 3'd7, 2'd3}, core_edge + 400);
     step(12);
     @(posedge clk);
     #(period_ns * 0.7);
