@@ -76,6 +76,8 @@ part_job=$!
 
 # FLOW AND OWN CHECKS
 step depth_regression make -s sim-depth
+step xcheck make -s xcheck
+step xcheck_fails make -s xcheck-fails
 step part_place make part-place part-views
 step part_slack placed_slack vlrb_part
 step part_early make part-early
