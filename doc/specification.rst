@@ -412,14 +412,23 @@ Floorplan
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-The four partitions stand in a row along the north edge, each 175 x 195 um.
-The channels between the partitions and between the partitions and the
-west, north and east edges are 12 um wide and carry only routing and port or
-repeater buffers. The top logic fills a south strip.
+The four partitions stand in a row along the north edge. The channels
+between the partitions and between the partitions and the west, north and
+east edges are 12 um wide and carry only routing and port or repeater
+buffers. The top logic fills a south strip.
 
-* Width: 12 + 4 x 175 + 3 x 12 + 12 = 760 um.
-* Height at 2.5:1: 760 / 2.5 = 304 um.
-* South strip: 304 - 195 - 12 (north channel) = 97 um.
+* Partition: the SRAM columns set the height, 4 x 46.8 um plus margins,
+  195.48 um on the row grid. The width follows from 62% utilization of the
+  synthesized cells and the SRAMs (6,517 um2 and 12,449 um2), 156.49 um.
+* Width: 12 + 4 x 156.49 + 3 x 12 + 12 = 685.9 um.
+* South strip: 97 um, set by the wires that run along it (see South strip).
+* Height: 97 + 195.48 + 12 (north channel) = 304.6 um.
+
+The plan drew 175 x 195 um partitions for 60,000 cells each, on a die of
+760 x 304 um (2.5:1). The partitions came out smaller, and with channels of
+at most 12 um the die is 685.9 x 304.6 um, 2.25:1. A 2.5:1 die of this
+width would leave a strip of about 67 um, too low for the broadcasts beside
+the skid macro rows, so we keep the strip and accept the ratio.
 
 The upper east edge and the east end of the north channel stay free of pins
 and cells in A0 for the B0 lane bus.
@@ -444,9 +453,12 @@ South strip
 ~~~~~~~~~~~
 
 Link 0's skid queue sits under ``u_part1`` and link 1's under ``u_part2``,
-each as a row of its four ``fakeram7_64x256`` and two ``fakeram7_64x21`` above
-its pins, with the pins of each pair facing each other. A row is 4 x 33.25 + 2
-x 5.51 = 144 um wide and 46.8 um tall. Because each link's input and bypass
+each as a row of its four ``fakeram7_64x256`` above its pins, with the two
+``fakeram7_64x21`` face to face on top. The row pairs the macros of the two
+banks that hold the same half of a beat, pins facing across a 17.3 um
+channel. A first row of all six macros side by side left 7.5 um pin
+channels, and the trial global route overflowed there (see the run
+records). Because each link's input and bypass
 registers sit above its queue, only the two 521-bit broadcasts run the length
 of the strip. Each partition's crossbar registers sit just under it.
 ``slot_ctrl`` and ``release_ctrl`` sit in the middle of the strip, and
@@ -473,21 +485,21 @@ Pins per edge
 =============  ======  =======================  =====  =======
 Edge           Length  Pins                     Count  Pitch
 =============  ======  =======================  =====  =======
-top north      175 um  one lane bus over each   522    0.34 um
+top north      156 um  one lane bus over each   522    0.30 um
                        partition
-top south      175 um  one link and 64 scan     588    0.30 um
+top south      156 um  one link and 64 scan     588    0.27 um
                        pins, under ``u_part1``
                        or ``u_part2``
-top south      175 um  96 scan pins, under      96     1.8 um
+top south      156 um  96 scan pins, under      96     1.6 um
                        ``u_part0`` or
                        ``u_part3``
-top west       304 um  dispatch, lane ready,    101    3 um
+top west       305 um  dispatch, lane ready,    101    3 um
                        APB
 top east (B0)  207 um  ``lane3_*``              522    0.40 um
-part south     175 um  fill, reports, release,  1,155  0.15 um
+part south     156 um  fill, reports, release,  1,155  0.14 um
                        configuration, status,
                        clock, reset, scan
-part north     175 um  lane output              522    0.34 um
+part north     156 um  lane output              522    0.30 um
 =============  ======  =======================  =====  =======
 
 Each partition's 64 scan pins lie under it, and the top's 64 are split
@@ -545,20 +557,26 @@ At ``RGS_DEPTH`` 2 the block is about a third smaller.
 Cell count
 ~~~~~~~~~~
 
-The cell counts are estimates, and the first synthesis replaces them. Each
-level stays under the 110,000 synthesized cells that one sign-off run can
-take.
+The planned counts were estimates, and the first synthesis replaced them.
+Each level stays under the 110,000 synthesized cells that one sign-off run
+can take.
 
-===============================  ========  =========  =======
-Count                            Part      Top        All
-===============================  ========  =========  =======
-planned cells                    60,000    70,000     310,000
-planned flops                    11,000    9,000      53,000
-first synthesis: to be measured
-===============================  ========  =========  =======
+=================================  ========  =========  =======
+Count                              Part      Top        All
+=================================  ========  =========  =======
+planned cells                      60,000    70,000     310,000
+planned flops                      11,000    9,000      53,000
+synthesized cells, depth 16        32,311    31,301     160,545
+synthesized flops, depth 16        11,543    9,732      55,904
+placed cells, taps and macros out  39,045    46,495     202,675
+=================================  ========  =========  =======
 
 The partition figures are for one copy, and the top's are its logic
-without the partitions.
+without the partitions. The datapath needs about half the planned cells.
+``RGS_DEPTH`` can only grow the partition up to 16, which comes nearest the
+planned size, so 16 is the default and the planned size is corrected to the
+measured one. At depth 2 the partition synthesized to about 12,000 cells.
+The design is not padded to reach the plan.
 
 Timing across the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
