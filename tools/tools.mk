@@ -19,3 +19,5 @@ run_layout = echo 'layout: $(1) -> $(2)'; mkdir -p $(dir $(2)) && \
 
 # The version line of each tool, for the run records.
 tool_versions = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(EQUIV_EXE) --version
+
+include tools/equiv.mk
