@@ -81,10 +81,12 @@ step xcheck_fails make -s xcheck-fails
 step part_place make part-place part-views
 step part_slack placed_slack vlrb_part
 step part_early make part-early
+step part_equiv make equiv-part
 step top_place make top-place
 step top_slack placed_slack vlrb_top
 step top_groute make top-groute
 step top_early make top-early
+step top_equiv make equiv-top
 step floorplan_check make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 
