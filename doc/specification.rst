@@ -382,6 +382,31 @@ by one four-phase request and acknowledge handshake. Request and acknowledge
 pass two-flop synchronizers, and the address and data are held stable while
 the request is up. ``apb_pready`` stays low until the access completes.
 
+Rules fixed by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing the protocol models needed these rules, which the design keeps:
+
+* A credit is owed when a beat's read from the skid queue is issued, when
+  it takes the bypass, or when it is dropped as UNALLOCATED or PAST_LENGTH.
+* "No queued beat on its way out" means that the queue's SRAM output stage
+  holds no beat. In the cycle in which that beat moves to the output
+  register, an arriving beat still goes into the queue.
+* The sequencer and the lanes forget every load dispatched before a core
+  reset, as the link partners forget their credits and the memory side its
+  owed responses.
+* Only a conflict between the two fill heads changes the port that wins
+  the next such conflict. A fill held back by a release read does not.
+* ``fillK_ready`` is registered from the buffer occupancy after the edge,
+  and is high when at most one entry is held.
+* Release select counts the fill reports of its own cycle.
+* A slot is free at the release select edge of its last group, but the
+  partitions read that group's bank row two edges later. A fill of the
+  slot's next occupancy needs at least four edges from the link pins to its
+  bank write, so it can never overwrite the row first. Any change to the
+  pipeline must keep the fill path from the pins to the bank write longer
+  than the path from release select to the bank read.
+
 Departures from the implementation plan
 ---------------------------------------
 
