@@ -147,8 +147,12 @@ Each fault run uses one thread, so that its trace is the same every time.
 Counterexamples and bench cases
 -------------------------------
 
-Each trace below is the fault run's own, and each becomes a directed case in
-the testbench run named with it.
+Each trace below is the fault run's own. The testbench run named with each
+holds a directed case for the same hazard, at full size, written from the
+plan's design review. The traces themselves are not replayed step by step in
+the testbench, because the model's sizes (2 slots, 2 groups, 2 quarters)
+differ from the design's. The compare-and-read case needs a store of depth
+2 to wrap, so it runs in the depth regression at ``RGS_DEPTH`` 2.
 
 Credit start before the partner counts (``core_reset``, a partner that leaves
 reset late):
