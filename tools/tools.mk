@@ -14,7 +14,7 @@ run_synthesis = echo 'synthesis: $(1)'; mkdir -p $(dir $(1)) && \
 
 # $(call run_layout,SCRIPT,LOG,VARIABLES) runs one place-and-route session on a flow script.
 run_layout = echo 'layout: $(1) -> $(2)'; mkdir -p $(dir $(2)) && \
-	env $(3) $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	env LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -n 40 $(2); exit 1; }
 
 # The version line of each tool, for the run records.
