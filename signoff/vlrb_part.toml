@@ -3,7 +3,8 @@ design = "designs/vlrb_part.json"
 
 [files]
 synth = "build/vlrb_part/synth.v"
-def = "build/vlrb_part/place.def"
+def = "build/vlrb_part/final.def"
+gds = "build/vlrb_part/final.gds"
 
 # MODES
 [[mode]]

@@ -66,6 +66,28 @@ placed_slack() {
   fi
 }
 
+# Routed level: router violations and setup or hold slack after extraction fail
+# unless signoff/pending lists the level's routing or slack.
+routed_clean() {
+  local level=$1 route=build/$1/reports/route.txt final=build/$1/reports/final.txt
+  [ -s "$route" ] && [ -s "$final" ] || { echo "no route or final report for $level"; return 1; }
+  local drc setup hold status=0
+  drc=$(awk '$1 == "drc_violations" { print $2 }' "$route")
+  setup=$(awk '$1 == "slow_setup_wns_ps" { print $2 }' "$final")
+  hold=$(awk '$1 == "fast_hold_wns_ps" { print $2 }' "$final")
+  [ -n "$drc" ] && [ -n "$setup" ] && [ -n "$hold" ] || { echo "unparsed figures in $route or $final"; return 1; }
+  echo "$level routed: $drc router violations, setup WNS $setup ps (slow), hold WNS $hold ps (fast)"
+  if [ "$drc" -ne 0 ] && ! grep -qE "^$level:routing" signoff/pending; then
+    echo "router violations not listed in signoff/pending"
+    status=1
+  fi
+  if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }' && ! grep -qE "^$level:slack" signoff/pending; then
+    echo "negative routed slack not listed in signoff/pending"
+    status=1
+  fi
+  return $status
+}
+
 # SOURCES, IN THE BACKGROUND
 signoff_step signoff_sources_top signoff/vlrb_top.toml --only lock,design,bench,mutants -j 3 \
   --out build/ci/signoff_top &
@@ -78,10 +100,12 @@ part_job=$!
 step depth_regression make -s sim-depth
 step xcheck make -s xcheck
 step xcheck_fails make -s xcheck-fails
-step part_place make part-place part-views
+step part_place make part-place
 step part_slack placed_slack vlrb_part
 step part_early make part-early
-step part_equiv make equiv-part
+step part_route make part-final part-views
+step part_routed routed_clean vlrb_part
+step part_equiv make equiv-part EQUIV_PART_FROM=final
 step top_place make top-place
 step top_slack placed_slack vlrb_top
 step top_groute make top-groute

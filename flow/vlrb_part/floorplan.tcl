@@ -31,7 +31,7 @@ foreach inst [[db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set core_height [expr {4 * $macro_height + 2 * $edge_margin}]
+set core_height [expr {4 * $macro_height + 3 * $macro_gap + 2 * $edge_margin}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_width [expr {($macro_area + $cell_area) / $utilization / $core_height}]
 set site_width [microns [[[[ord::get_db] findMaster $tap_master] getSite] getWidth]]
@@ -46,13 +46,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 # MACROS
 # Bank b is the pair in row b, counted from the south. The west column holds the
 # low halves (u_lo) mirrored, the east column the high halves, so that every
-# macro's pins face the middle band.
+# macro's pins face the middle band. Abutted macros put a corner pin 0.048 um
+# from the obstruction of the macro below, under the M4 spacing of wide metal,
+# so the stack keeps a small gap.
 foreach inst $macros {
     set name [$inst getName]
     if {![regexp {bank\\?\[(\d+)\\?\]\.u_(lo|hi)\.} $name -> bank half]} {
         error "floorplan: cannot tell the bank of $name"
     }
-    set y [expr {$edge_margin + $bank * $macro_height}]
+    set y [expr {$edge_margin + $bank * ($macro_height + $macro_gap)}]
     if {$half eq "lo"} {
         place_macro -macro_name $name -location [list 0 $y] -orientation MY -exact
     } else {

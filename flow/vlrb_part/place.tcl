@@ -72,12 +72,12 @@ global_placement -timing_driven -incremental -density $place_density
 # REPAIR
 # Paths that miss by far must not stop the repair of the others, and area is
 # cheap here (the middle band is a third full).
-set_opt_config -close_reachable 1 -area_per_period $area_per_period
+set_repair_effort $area_per_period
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 # scan_en and test_mode are constant in the functional mode, so the repair is
 # told to buffer them too; scan_en reaches every flop.
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT

@@ -8,6 +8,7 @@ set utilization 0.62                 ;# cells and macros over the core
 set macro_master fakeram7_64x256
 set macro_halo 2.0                   ;# row keep-out on the logic side of each macro
 set edge_margin 4.032                ;# core edge to macro stack, a multiple of the M4 pitch
+set macro_gap 0.096                  ;# between stacked macros, for M4 spacing at their corner pins
 set site asap7sc7p5t
 set row_height 0.27
 

@@ -5,11 +5,20 @@ set stage [flow_env VIEWS_FROM]
 read_platform $corner
 open_stage $stage
 
-# The views leave the port drivers to the top (see the constraints).
+# The views leave the port drivers to the top (see the constraints). From the
+# clock tree on, the clock is propagated, so that the arcs carry the partition's
+# own insertion delay, and the final stage is timed on its extracted wires.
 set ::env(VIEWS) 1
+if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+}
 read_constraints $sdc_func
 set_wire_values
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $build_dir/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
