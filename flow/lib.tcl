@@ -14,6 +14,8 @@ proc flow_files {name} {
     return $files
 }
 
+source [flow_env LAYOUT_HOOKS]
+
 set ::platform_dir [flow_env PLATFORM_DIR]
 set ::build_dir [flow_env BUILD_DIR]
 file mkdir $::build_dir/reports
