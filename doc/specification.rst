@@ -442,16 +442,17 @@ between the partitions and between the partitions and the west, north and
 east edges are 12 um wide and carry only routing and port or repeater
 buffers. The top logic fills a south strip.
 
-* Partition: the SRAM columns set the height, 4 x 46.8 um plus margins,
-  195.48 um on the row grid. The width follows from 62% utilization of the
-  synthesized cells and the SRAMs (6,517 um2 and 12,449 um2), 156.49 um.
-* Width: 12 + 4 x 156.49 + 3 x 12 + 12 = 685.9 um.
+* Partition: the SRAM columns set the height, 4 x 46.8 um plus three gaps
+  of 0.096 um between the stacked macros and the margins, 195.75 um on the
+  row grid. The width follows from 62% utilization of the synthesized cells
+  and the SRAMs (6,517 um2 and 12,449 um2), 156.28 um.
+* Width: 12 + 4 x 156.28 + 3 x 12 + 12 = 685.0 um.
 * South strip: 97 um, set by the wires that run along it (see South strip).
-* Height: 97 + 195.48 + 12 (north channel) = 304.6 um.
+* Height: 97 + 195.75 + 12 (north channel) = 304.8 um.
 
 The plan drew 175 x 195 um partitions for 60,000 cells each, on a die of
 760 x 304 um (2.5:1). The partitions came out smaller, and with channels of
-at most 12 um the die is 685.9 x 304.6 um, 2.25:1. A 2.5:1 die of this
+at most 12 um the die is 685.0 x 304.8 um, 2.25:1. A 2.5:1 die of this
 width would leave a strip of about 67 um, too low for the broadcasts beside
 the skid macro rows, so we keep the strip and accept the ratio.
 

@@ -1,19 +1,22 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at the slow corner
-with ideal clocks unless the stage says otherwise; overflow is the global
-router's total.
+One row a run that decided something. Setup slack is at the slow corner,
+with ideal clocks before the clock tree and on extracted wires after
+routing; hold is at the fast corner. Overflow is the global router's total.
 
-=====  ==================  =========  ========  =======  ========  =======  =====  =================  ====================
-Level  Stage reached       WNS (ps)   TNS (ps)  Hold     Overflow  DRC      Util.  Area (um2)         Record
-=====  ==================  =========  ========  =======  ========  =======  =====  =================  ====================
-part   synthesis, depths   est. only  n/a       n/a      n/a       n/a      n/a    17,377 cells+SRAM  part_first_synthesis
-part   placement           -142.3     -577,969  not run  n/a       not run  65.6%  30,633 die         part_placement
-part   placement           -27.4      -113      not run  n/a       not run  64.3%  30,633 die         part_placement
-part   placement           +5.6       0         not run  n/a       not run  64.4%  30,591 die         part_placement
-top    placement           -244.3     -180,514  not run  n/a       not run  67.8%  209,169 die        top_placement
-top    trial global route  n/a        n/a       not run  6,326     not run  67.8%  209,169 die        top_placement
-top    placement           +32.3      0         not run  n/a       not run  68.1%  208,903 die        top_placement
-top    trial global route  n/a        n/a       not run  24,959    not run  68.1%  208,903 die        top_placement
-=====  ==================  =========  ========  =======  ========  =======  =====  =================  ====================
+=====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================
+Level  Stage reached       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC      Util.  Area (um2)         Record
+=====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================
+part   synthesis, depths   est. only  n/a       n/a        n/a       n/a      n/a    17,377 cells+SRAM  part_first_synthesis
+part   placement           -142.3     -577,969  not run    n/a       not run  65.6%  30,633 die         part_placement
+part   placement           -27.4      -113      not run    n/a       not run  64.3%  30,633 die         part_placement
+part   placement           +5.6       0         not run    n/a       not run  64.4%  30,591 die         part_placement
+part   detailed route      +0.2       0         +4.6 (FF)  0         12       67.1%  30,591 die         part_route
+part   detailed route      +2.4       0         +4.2 (FF)  0         0        67.3%  30,591 die         part_route
+top    placement           -244.3     -180,514  not run    n/a       not run  67.8%  209,169 die        top_placement
+top    trial global route  n/a        n/a       not run    6,326     not run  67.8%  209,169 die        top_placement
+top    placement           +32.3      0         not run    n/a       not run  68.1%  208,903 die        top_placement
+top    trial global route  n/a        n/a       not run    24,959    not run  68.1%  208,903 die        top_placement
+top    placement           +15.4      0         not run    n/a       not run  68.1%  208,806 die        top_placement
+=====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================

@@ -89,4 +89,24 @@ slot table copies added wires along the strip. The cut at the east end of
 link 0's row now carries 1,680 nets. This must reach zero before the top
 is routed.
 
+Partition views with the clock tree path
+----------------------------------------
+
+The partition's views are now written from its routed database with the
+clock propagated, so each arc carries the partition's 234 ps clock tree
+path, and the partition is 0.27 um taller for the gap between its stacked
+SRAMs. The top was synthesized, floorplanned and placed again on them (1 min
+35 s in all, on commit 8bc1fdf)::
+
+    setup_wns_ps 15.4
+    setup_tns_ps 0.0
+    instances 58527
+    utilization_pct 68.1
+    slvt_pct 11.5
+
+The top's own registers still have ideal clocks here, while the partition
+pins arrive after the partition's tree, so this figure reads the crossing
+paths pessimistically until the top's tree pads its registers to the
+partitions' latency.
+
 Not run: clock tree, hold, routing, the shift mode.
