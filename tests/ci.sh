@@ -88,6 +88,25 @@ routed_clean() {
   return $status
 }
 
+# SLVT share of the cells, which the sign-off does not measure: at most 28% at
+# the last stage each level has reached.
+slvt_share() {
+  local level report
+  for level in vlrb_part vlrb_top; do
+    report=""
+    for stage in place route; do
+      [ -s build/$level/reports/$stage.txt ] && report=build/$level/reports/$stage.txt
+    done
+    [ -n "$report" ] || { echo "no stage report for $level"; return 1; }
+    local share
+    share=$(awk '$1 == "slvt_pct" { print $2 }' "$report")
+    [ -n "$share" ] || { echo "no slvt_pct in $report"; return 1; }
+    echo "$level SLVT share $share% ($report)"
+    awk -v s="$share" 'BEGIN { exit !(s > 28) }' && { echo "$level is over the 28% limit"; return 1; }
+  done
+  return 0
+}
+
 # SOURCES, IN THE BACKGROUND
 signoff_step signoff_sources_top signoff/vlrb_top.toml --only lock,design,bench,mutants -j 3 \
   --out build/ci/signoff_top &
@@ -110,6 +129,7 @@ step top_place make top-place
 step top_slack placed_slack vlrb_top
 step top_groute make top-groute
 step top_early make top-early
+step slvt slvt_share
 step top_equiv make equiv-top
 step floorplan_check make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
