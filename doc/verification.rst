@@ -278,6 +278,28 @@ fails that run with "link 0 sent tag 0x016, requested before the last core
 reset". The block itself cannot tell such a beat from a legal one, so this
 checks the rule at the link, not a function of the block.
 
+Survivors of the latest draw
+----------------------------
+
+The mutant check in CI passed at both levels on the current testbench
+(``make ci``, 1,241 s at the top and 1,263 s at the partition on 3 cores),
+and its draw left these survivors, which still need better tests:
+
+* top: an RGS entry's valid bit not cleared by the core reset
+  (``rgs``, entry 4 of ``u_part0``); a case that leaves cached groups in
+  the store across a core reset and then releases the same tags would show
+  it.
+* top: the window bit of a fill buffer's second entry stuck at "in the
+  window" (``fill_arb``, ``u_part2``).
+* top: ``err_no_credit`` of link 0 not cleared by the core reset
+  (``link_rx``).
+* top: the counter carry into bit 23, the 64x21 model's read enable during
+  a write, the reset of the APB port's own reset synchronizer, and the skid
+  queue's SRAM enable while idle, as in the earlier draw.
+* partition: two cached fills in one cycle moving the RGS pointer by one
+  (``rgs``), the 64x256 model's read enable during a write, and the head
+  entry's reset behind its clock gate (``fill_arb``).
+
 Weaknesses
 ----------
 
