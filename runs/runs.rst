@@ -19,4 +19,5 @@ top    trial global route  n/a        n/a       not run    6,326     not run  67
 top    placement           +32.3      0         not run    n/a       not run  68.1%  208,903 die        top_placement
 top    trial global route  n/a        n/a       not run    24,959    not run  68.1%  208,903 die        top_placement
 top    placement           +15.4      0         not run    n/a       not run  68.1%  208,806 die        top_placement
+top    trial global route  +16.5      0         not run    13        not run  68.0%  208,806 die        top_congestion
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================

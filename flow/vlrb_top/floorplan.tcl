@@ -46,14 +46,15 @@ set middle [expr {($part1_east + $part2_west) / 2}]
 puts "floorplan: die $die_width x $die_height um, partitions $part_width x $part_height um at pitch $step um"
 
 # SKID QUEUES
-# Link k's data macros stand in a row under u_part(k+1), on the south edge above
-# the link's pins, and reach halfway under the channels beside the partition.
-# The two banks' macros for one half of the beat face each other across a pin
-# channel, so that a bit's write data, both its read data and its output
-# select meet in one channel. Beat bits 255:0 use the west channel and 511:256
-# the east one, in the order of the pins below. The two tag macros face each
-# other on top of the row between the halves. With all six in the row the pin
-# channels were 7.5 um wide, and the trial route needed twice their tracks.
+# Each link's macros stand in one row on the south edge, above the link's pins.
+# West to east: the data macros of bits 255:0 of both banks facing each other
+# across a pin channel, the two tag macros facing across a narrow one, and the
+# data macros of bits 511:256 likewise, backs a micron apart. A bit's write
+# data, both its read data and its output select thus meet in one channel.
+# The tag macros stand in the row and not on top of it, since there they took
+# the strip's horizontal tracks over 11 um more height right where the link's
+# control logic sits. The two rows leave a gap in the middle of the strip for
+# slot and release control, so that control sits clear of the pin channels.
 proc skid_macro {link bank role} {
     set name "u_link$link.u_queue.g_bank\[$bank\].u_$role.u_macro"
     set inst [[db_block] findInst $name]
@@ -72,37 +73,36 @@ proc place_skid {inst x y orient} {
 set back_gap 1.0
 set tag_gap 4.0
 set exit_height 4.0
+set control_gap 50.0
+set data_master [[skid_macro 0 0 data_lo] getMaster]
+set data_width [microns [$data_master getWidth]]
+set skid_top [microns [$data_master getHeight]]
+set tag_master [[skid_macro 0 0 tag] getMaster]
+set tag_width [microns [$tag_master getWidth]]
+set tag_height [microns [$tag_master getHeight]]
+set pin_gap [snap [expr {($step - 4 * $data_width - $back_gap) / 2}] $track]
+set row_width [expr {4 * $data_width + 2 * $pin_gap + 2 * $tag_width + $tag_gap + 2 * $back_gap}]
+
 set skid_pin_channels {}
+set skid_rows {}
 for {set link 0} {$link < 2} {incr link} {
-    lassign [lindex $part_box [expr {$link + 1}]] row_west - row_east
-    set row_west [expr {$row_west - ($step - $part_width) / 2}]
-    set row_east [expr {$row_east + ($step - $part_width) / 2}]
-    set data_master [[skid_macro $link 0 data_lo] getMaster]
-    set data_width [microns [$data_master getWidth]]
-    set skid_top [microns [$data_master getHeight]]
-    set pin_gap [snap [expr {($row_east - $row_west - 4 * $data_width - $back_gap) / 2}] $track]
-
-    set x $row_west
-    foreach half {data_lo data_hi} {
-        set x [expr {$x + [place_skid [skid_macro $link 0 $half] $x 0 MY]}]
-        lappend skid_pin_channels [list $x 0 [expr {$x + $pin_gap}] [expr {$skid_top + $exit_height}]]
-        set x [expr {$x + $pin_gap}]
-        set x [expr {$x + [place_skid [skid_macro $link 1 $half] $x 0 R0]}]
-        if {$half eq "data_lo"} {
-            set junction [expr {$x + $back_gap / 2}]
-            set x [expr {$x + $back_gap}]
-        }
+    if {$link == 0} {
+        set x [snap [expr {$middle - $control_gap / 2 - $row_width}] $track]
+    } else {
+        set x [snap [expr {$middle + $control_gap / 2}] $track]
     }
-
-    set tag_master [[skid_macro $link 0 tag] getMaster]
-    set tag_width [microns [$tag_master getWidth]]
-    set tag_height [microns [$tag_master getHeight]]
-    set tag_west [snap [expr {$junction - $tag_gap / 2 - $tag_width}] $track]
-    set tag_east [expr {$tag_west + $tag_width + $tag_gap}]
-    place_skid [skid_macro $link 0 tag] $tag_west $skid_top MY
-    place_skid [skid_macro $link 1 tag] $tag_east $skid_top R0
-    lappend skid_pin_channels [list [expr {$tag_west + $tag_width}] $skid_top $tag_east \
-        [expr {$skid_top + $tag_height + $exit_height}]]
+    dict set skid_rows $link west $x
+    foreach {role gap} [list data_lo $pin_gap tag $tag_gap data_hi $pin_gap] {
+        set height [microns [[[skid_macro $link 0 $role] getMaster] getHeight]]
+        set x [expr {$x + [place_skid [skid_macro $link 0 $role] $x 0 MY]}]
+        lappend skid_pin_channels [list $x 0 [expr {$x + $gap}] [expr {$height + $exit_height}]]
+        dict set skid_rows $link $role [expr {$x + $gap / 2}]
+        set x [expr {$x + $gap}]
+        set x [expr {$x + [place_skid [skid_macro $link 1 $role] $x 0 R0]}]
+        if {$role ne "data_hi"} { set x [expr {$x + $back_gap}] }
+    }
+    dict set skid_rows $link east $x
+    puts [format "floorplan: link %d skid row from x %.3f to %.3f um" $link [dict get $skid_rows $link west] $x]
 }
 
 # KEEP-OUT FOR B0
@@ -234,12 +234,18 @@ for {set q 0} {$q < 4} {incr q} {
 place_pin_row {clk rst_n} south 1.0 [expr {$part0_west - 1.0}] M5 $m5_straps
 
 # response links under their partitions, and each partition's scan chains under
-# it; the top's own chains share the south edge under u_part0 and u_part3
+# it; the top's own chains share the south edge under u_part0 and u_part3. The
+# link pins keep out from under the pin channels, which the macros' own wires fill.
+set under_rows $m5_straps
+foreach box $skid_pin_channels {
+    lassign $box x0 - x1
+    lappend under_rows [list $x0 $x1]
+}
 place_pin_row [concat [part_scan 0] $own_scan_west] south $part0_west $part0_east M5 $m5_straps
 place_pin_row [concat [bits {rsp0_valid rsp0_tag* rsp0_data* rsp0_credit}] [part_scan 1]] \
-    south $part1_west $part1_east M5 $m5_straps
+    south $part1_west $part1_east M5 $under_rows
 place_pin_row [concat [bits {rsp1_valid rsp1_tag* rsp1_data* rsp1_credit}] [part_scan 2]] \
-    south $part2_west $part2_east M5 $m5_straps
+    south $part2_west $part2_east M5 $under_rows
 place_pin_row [concat [part_scan 3] $own_scan_east] south $part3_west $part3_east M5 $m5_straps
 
 # scan enable and test mode in the middle, where their buffer trees start
@@ -261,23 +267,34 @@ if {[llength $unplaced]} { error "floorplan: ports without a pin: [lrange $unpla
 source flow/scan_swap.tcl
 
 # REGIONS
-# Each link's input and output stages sit above its own queue, each partition's
-# crossbar registers just under it, release and slot control in the middle of
-# the strip and the APB registers at its west end. Synthesis keeps hierarchical
-# names on registers only, so each group starts from its registers and then takes
-# in the logic that connects mostly to it. Without that the placer keeps the
-# logic out of the regions and spreads it into the channels.
-proc guide_region {name box patterns} {
+# Each half of a link's data path stands over the pin channel of its own macros,
+# and the link's control between the two halves. Each partition's crossbar
+# registers stand just under it, every slice of them under the fill pins that
+# it drives. Release and slot control fill the gap between the skid rows, and
+# the APB registers sit at the west end. Synthesis keeps hierarchical names on
+# registers only, so each group starts from its registers and then takes in the
+# logic that connects mostly to it. Without that the placer keeps the logic out
+# of the regions and spreads it into the channels. A region takes only cells
+# that no earlier one took, and with a bit range only registers whose last bus
+# index lies in it.
+proc guide_region {name boxes patterns {bits {}}} {
     set block [db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType SUGGESTED
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
         set inst_name [string map {\\ {}} [$inst getName]]
+        if {[llength $bits]} {
+            if {![regexp {\[(\d+)\][^\[]*$} $inst_name -> bit]} continue
+            lassign $bits low high
+            if {$bit < $low || $bit > $high} continue
+        }
         foreach pattern $patterns {
             if {[string match $pattern $inst_name]} { $group addInst $inst; incr count; break }
         }
@@ -313,27 +330,63 @@ proc grow_groups {passes fanout_limit} {
     }
 }
 
-set xbar_depth 20.0
+set xbar_depth 25.0
 set xbar_floor [expr {$part_south - $xbar_depth}]
-set control_width 110.0
-set control_west [expr {$middle - $control_width / 2}]
-set control_east [expr {$middle + $control_width / 2}]
-guide_region link0 [list $part1_west $skid_top $control_west $xbar_floor] {u_link0.*}
-guide_region link1 [list $control_east $skid_top $part2_east $xbar_floor] {u_link1.*}
 
-# fill_valid is packed partition by link
+# links
+set half_width 50.0
+for {set link 0} {$link < 2} {incr link} {
+    set lo [dict get $skid_rows $link data_lo]
+    set hi [dict get $skid_rows $link data_hi]
+    set lo_east [expr {$lo + $half_width / 2}]
+    set hi_west [expr {$hi - $half_width / 2}]
+    set stages [list "u_link$link.in_data*" "u_link$link.hold_data*" "u_link$link.out_data*"]
+    guide_region link${link}_lo [list [list [expr {$lo - $half_width / 2}] $skid_top $lo_east $xbar_floor]] \
+        $stages {0 255}
+    guide_region link${link}_hi [list [list $hi_west $skid_top [expr {$hi + $half_width / 2}] $xbar_floor]] \
+        $stages {256 511}
+    guide_region link$link [list [list $lo_east $skid_top $hi_west $xbar_floor]] [list "u_link$link.*"]
+}
+
+# crossbar, 32 bits a slice; fill_valid is packed partition by link
+set slice_bits 32
+set slice_margin 2.0
 for {set q 0} {$q < 4} {incr q} {
     lassign [lindex $part_box $q] west - east
+    set part [$block findInst u_part$q]
+    for {set low 0} {$low < 512} {incr low $slice_bits} {
+        set high [expr {$low + $slice_bits - 1}]
+        set pins {}
+        foreach port {fill0_data fill1_data} {
+            foreach bit [list $low $high] {
+                set box [[$part findITerm "$port\[$bit\]"] getBBox]
+                lappend pins [microns [$box xMin]] [microns [$box xMax]]
+            }
+        }
+        set slice_west [expr {max($west, [tcl::mathfunc::min {*}$pins] - $slice_margin)}]
+        set slice_east [expr {min($east, [tcl::mathfunc::max {*}$pins] + $slice_margin)}]
+        guide_region xbar${q}_[expr {$low / $slice_bits}] \
+            [list [list $slice_west $xbar_floor $slice_east $part_south]] \
+            [list "u_xbar.g_link\\\[*\\\].g_part\\\[$q\\\].data*"] [list $low $high]
+    }
     set valid_low [expr {2 * $q}]
     set valid_high [expr {2 * $q + 1}]
-    guide_region xbar$q [list $west $xbar_floor $east $part_south] [list \
+    guide_region xbar$q [list [list $west $xbar_floor $east $part_south]] [list \
         "u_xbar.g_link\\\[*\\\].g_part\\\[$q\\\].*" \
         "u_xbar.fill_valid\\\[$valid_low\\\]*" "u_xbar.fill_valid\\\[$valid_high\\\]*"]
 }
 
-guide_region control [list $control_west $skid_top $control_east $xbar_floor] \
+# lane ready's first register by its pin, the one that retimes it in control
+set pin_box [[lindex [[$block findBTerm lane_ready] getBPins] 0] getBBox]
+set pin_y [microns [$pin_box yMin]]
+guide_region lane_ready [list [list 0 [expr {$pin_y - 4}] 10 [expr {$pin_y + 4}]]] \
+    {u_release_ctrl.lane_ready_pin*}
+
+# Control stays below the band in which the broadcasts run to the crossbar.
+set control_top 55.2
+guide_region control [list [list [dict get $skid_rows 0 east] 0 [dict get $skid_rows 1 west] $control_top]] \
     {u_slot_ctrl.* u_release_ctrl.*}
-guide_region apb [list 0 0 [expr {$part0_west + 40}] $xbar_floor] {u_apb_regs.* u_apb_reset.*}
+guide_region apb [list [list 0 0 [expr {$part0_west + 40}] $xbar_floor]] {u_apb_regs.* u_apb_reset.*}
 
 grow_groups 12 24
 foreach group [$block getGroups] {

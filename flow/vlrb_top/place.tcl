@@ -10,12 +10,23 @@ global_placement -skip_io -density 0.45
 source flow/scan_stitch.tcl
 
 # GLOBAL PLACEMENT
-# The regions have done their work once the first placement stands. They go
-# before timing-driven placement and repair, because new buffers join the group
-# of their driver and would be held in its box however far their loads are.
-foreach group [[db_block] getGroups] { odb::dbGroup_destroy $group }
-foreach region [[db_block] getRegions] { odb::dbRegion_destroy $region }
+# Timing-driven placement runs twice. The first keeps every group in its region
+# and changes no cell, because a new buffer joins the group of its driver and is
+# held in its box however far its loads are. The second runs from that placement
+# with only the crossbar slices held, whose new buffers drive fill pins close by.
+proc drop_group {group} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+global_placement -timing_driven -routability_driven -density 0.45 -incremental \
+    -keep_resize_below_overflow 0
+foreach group [[db_block] getGroups] {
+    if {![string match xbar* [$group getName]]} { drop_group $group }
+}
 global_placement -timing_driven -routability_driven -density 0.45 -incremental
+foreach group [[db_block] getGroups] { drop_group $group }
 
 # PORT BUFFERS
 # Each port gets a buffer of its own, placed next to its pin. The scan enable and
@@ -25,6 +36,32 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port_buffer \
         -net_name ${port}_port
 }
+
+# A link pin under a skid macro would get its buffer at the foot of the nearest
+# pin channel, and every such wire would then run twice through the channel.
+# Each buffer goes straight up instead, to just above the exits of the pin
+# channels, spread over three rows.
+set macros {}
+foreach inst [[db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == 0} { lappend macros [$inst getBBox] }
+}
+set lifted 0
+foreach bterm [[db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach box $macros {
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y >= [$box yMax]} continue
+            $inst setLocation $x [expr {[$box yMax] + [dbu 4.0] + ($lifted % 3) * [dbu 0.81]}]
+            incr lifted
+            break
+        }
+    }
+}
+puts "place: $lifted port buffers moved above the skid macros"
 
 # REPAIR
 estimate_parasitics -placement
