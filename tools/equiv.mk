@@ -4,8 +4,8 @@
 # are set here.
 EQUIV_PART_DIR := build/equiv/vlrb_part
 EQUIV_TOP_DIR := build/equiv/vlrb_top
-EQUIV_PART_FROM ?= place
-EQUIV_TOP_FROM ?= place
+EQUIV_PART_FROM ?= final
+EQUIV_TOP_FROM ?= final
 EQUIV_BUDGET ?= 300
 
 .PHONY: equiv equiv-part equiv-top
