@@ -6,6 +6,7 @@ SHELL := bash
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/scan.mk
 -include $(wildcard mk/*.mk)
 
 # PLATFORM
@@ -127,6 +128,12 @@ part-early: $(PART_DIR)/place.odb
 
 part-clean:
 	rm -rf $(PART_DIR)
+
+# CLOCK TREE, ROUTING AND FINAL STAGES OF BOTH LEVELS
+LAYOUT_LEF_part = $(LEF_FILES)
+LAYOUT_LEF_top = $(TOP_LEF_FILES)
+$(eval $(call route_stages,$(PART),part,PART_ENV,,))
+$(eval $(call route_stages,$(TOP),top,TOP_ENV,$(PART_VIEW_LEF) $(PART_VIEW_SLOW) $(PART_VIEW_FAST),$(PART_DIR)/final.gds))
 
 # HELP
 .PHONY: help

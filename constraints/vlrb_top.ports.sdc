@@ -27,11 +27,23 @@ set_output_delay {*}$core_outside -max 270 [get_ports {disp_ready disp_slot*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {disp_ready disp_slot*}]
 
 # test
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Each chain holds one clock's flops. The APB registers stand at the west end of
+# the strip, so the APB clock's chain takes the first of the top's own scan ports
+# (bit 128), and its ports are timed against pclk. The stitch fails if another
+# domain takes that chain.
+set apb_scan_bit 128
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 160} {incr bit} {
+    if {$bit == $apb_scan_bit} continue
+    lappend core_scan_inputs "scan_in\[$bit\]"
+    lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set test_inputs [get_ports [concat {scan_en test_mode} $core_scan_inputs]]
 set_input_delay {*}$core_outside -max 270 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 270 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 270 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -40,6 +52,13 @@ set_input_delay {*}$apb_outside -max 2000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+set apb_scan_input [get_ports "scan_in\[$apb_scan_bit\]"]
+set apb_scan_output [get_ports "scan_out\[$apb_scan_bit\]"]
+set_input_delay {*}$apb_outside -max 270 $apb_scan_input
+set_input_delay {*}$apb_outside -min 0 $apb_scan_input
+set_output_delay {*}$apb_outside -max 270 $apb_scan_output
+set_output_delay {*}$apb_outside -min 0 $apb_scan_output
 
 # RESETS
 # rst_n and presetn are asserted asynchronously and reach only the clear pins of

@@ -76,7 +76,7 @@ the same review.
        M4 and M6 tracks.
      - high
      - Each link's input and bypass registers sit above its queue. The
-       strip grows to about 97 um.
+       strip grows to 102.6 um.
      - trial global route of the top floorplan
    * - 8
      - A beat bypasses when the queue count reaches 0 while the last queued

@@ -447,14 +447,21 @@ buffers. The top logic fills a south strip.
   row grid. The width follows from 62% utilization of the synthesized cells
   and the SRAMs (6,517 um2 and 12,449 um2), 156.28 um.
 * Width: 12 + 4 x 156.28 + 3 x 12 + 12 = 685.0 um.
-* South strip: 97 um, set by the wires that run along it (see South strip).
-* Height: 97 + 195.75 + 12 (north channel) = 304.8 um.
+* South strip: 102.6 um, set by the wires that run along it (see South strip).
+* Height: 102.6 + 195.75 + 12 (north channel) = 310.2 um.
 
 The plan drew 175 x 195 um partitions for 60,000 cells each, on a die of
 760 x 304 um (2.5:1). The partitions came out smaller, and with channels of
-at most 12 um the die is 685.0 x 304.8 um, 2.25:1. A 2.5:1 die of this
+at most 12 um the die is 685.0 x 310.2 um, 2.21:1. A 2.5:1 die of this
 width would leave a strip of about 67 um, too low for the broadcasts beside
 the skid macro rows, so we keep the strip and accept the ratio.
+
+The strip was first 97.2 um. Its height must be a whole number of rows
+(0.27 um) and of M6 strap pitches (5.4 um), so that the partitions' straps
+meet the top's. The router's gcells are 0.57 um, and at 97.2 um the
+partitions' south edge, where every fill wire turns into a pin, cut a row of
+gcells in half. Those gcells overflowed by one to three tracks in every
+run. 102.6 um is the first height that is a multiple of all three.
 
 The upper east edge and the east end of the north channel stay free of pins
 and cells in A0 for the B0 lane bus.
@@ -479,19 +486,23 @@ South strip
 ~~~~~~~~~~~
 
 Link 0's skid queue sits under ``u_part1`` and link 1's under ``u_part2``,
-each as a row of its four ``fakeram7_64x256`` above its pins, with the two
-``fakeram7_64x21`` face to face on top. The row pairs the macros of the two
-banks that hold the same half of a beat, pins facing across a 17.3 um
-channel. A first row of all six macros side by side left 7.5 um pin
-channels, and the trial global route overflowed there (see the run
-records). Because each link's input and bypass
-registers sit above its queue, only the two 521-bit broadcasts run the length
-of the strip. Each partition's crossbar registers sit just under it.
-``slot_ctrl`` and ``release_ctrl`` sit in the middle of the strip, and
-``apb_regs`` at its west end.
+each as a row of its four ``fakeram7_64x256`` above its pins. The two
+``fakeram7_64x21`` stand in the middle of the row, face to face across a
+4 um channel, and the 64x256 macros that hold the same half of a beat face
+each other across their own pin channel. The two rows stand 50 um apart in
+the middle of the strip (link 0 from x 133.4 to 317.9 um, link 1 from 367.9
+to 552.4 um), and ``slot_ctrl`` and ``release_ctrl`` fill that gap from the
+south edge up to y = 55.2 um, below the band in which the broadcasts run.
+Each half of a link's data path (input, hold and output registers) stands
+over the pin channel of its own macros, and the link's control between the
+halves. Because of that, only the two 521-bit broadcasts run the length of
+the strip. Each partition's crossbar registers sit just under it, in 16
+slices of 32 bits, each under the fill pins that it drives. ``apb_regs``
+sits at the west end. The run records on the top's congestion give the
+arrangements that were tried.
 
 The strip's height is set by routing, not by area. Its cells and macros
-(about 8,700 um2 and 12,700 um2) fill under a third of its 73,700 um2. The
+(about 8,700 um2 and 12,700 um2) fill under a third of its 70,300 um2. The
 worst vertical cut, between ``u_part1`` and ``u_part2``, carries the two
 broadcasts, the release and fill report wires of two partitions and the
 dispatch and register wires, about 1,250 in all. The top routes
@@ -500,9 +511,9 @@ block M1 to M4:
 
 * M4 (48 nm pitch) beside the macro rows: 50.2 um / 0.048 x 0.75 = 784
   tracks, after the kit's global route adjustment of 0.25
-* M6 (64 nm pitch) over the whole strip: 97 / 0.064 x 0.75 = 1,137 tracks
+* M6 (64 nm pitch) over the whole strip: 102.6 / 0.064 x 0.75 = 1,202 tracks
 
-That is about 1,920 tracks before the M6 power straps take their share, so
+That is about 1,990 tracks before the M6 power straps take their share, so
 the cut is about two thirds full.
 
 Pins per edge

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--lyt", required=True, help="the platform's KLayout technology, for its layer map")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks' GDS, which replace their abstracts")
     parser.add_argument("--empty", default="^$", help="cells that may stay without a layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -44,6 +45,14 @@ def main():
             cell.clear()
     for name in args.gds:
         layout.read(name)
+
+    # HARDENED BLOCKS
+    # A block's GDS holds its own copies of the kit's cells, equal to those read
+    # above, so its cells replace what is there instead of adding to it.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for name in args.blocks:
+        layout.read(name, block_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

@@ -1,7 +1,7 @@
 # CLOCK ARRIVALS
 # The clock arrival at each register clock pin at one corner, midway between its
-# early and late arrival, as a dict of pin name and time. Clock gates are left
-# out, and macros are given only when kind is macros.
+# early and late arrival, as a dict of pin name and time. Clock gates and the
+# APB clock's registers are left out, and macros are given only when kind is macros.
 proc clock_arrivals {corner {kind registers}} {
     set found {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -11,6 +11,7 @@ proc clock_arrivals {corner {kind registers}} {
         if {[$master isBlock] != ($kind eq "macros")} continue
         with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
         if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            if {[regexp {\(pclk \^\) r } $text]} continue
             error "route_lib: no rising arrival of clk at [get_full_name $pin] at the $corner corner"
         }
         dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
@@ -75,4 +76,86 @@ proc read_file {file} {
     set text [read $channel]
     close $channel
     return $text
+}
+
+# MACRO CLOCK PINS
+# Takes the clock pins of the given instances off the named clock net and returns
+# them, so that the tree builder does not balance them as a tree of their own.
+proc detach_clock_pins {insts net_name} {
+    set clock_net [[db_block] findNet $net_name]
+    set pins {}
+    foreach inst $insts {
+        set pin [$inst findITerm clk]
+        if {[$pin getNet] ne $clock_net} { error "route_lib: [$inst getName] is not clocked by $net_name" }
+        lappend pins $pin
+        $pin disconnect
+    }
+    return $pins
+}
+
+# Leaf buffers of the tree below a net that drive registers with no clock gate
+# between them and the net.
+proc tree_leaves {net} {
+    set leaves {}
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+            set drives_registers 1
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend leaves {*}[tree_leaves [$output getNet]]
+            }
+        }
+    }
+    if {$drives_registers} { lappend leaves [[$net getFirstOutput] getInst] }
+    return $leaves
+}
+
+# Each detached pin gets a buffer of its own on the input net of the nearest
+# leaf buffer below the root net that no clock gate feeds, placed beside the pin
+# on the logic side of its macro, so that the macro is clocked with the flops
+# beside it.
+proc hang_on_register_tree {pins root_net buffer_master clock_buffers} {
+    set leaves [tree_leaves [[db_block] findNet $root_net]]
+    puts "route_lib: [llength $leaves] leaf buffers without a clock gate below $root_net"
+    set die [[db_block] getDieArea]
+    set master [[ord::get_db] findMaster $buffer_master]
+    foreach pin $pins {
+        set pin_x [[$pin getBBox] xCenter]
+        set pin_y [[$pin getBBox] yCenter]
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        if {$nearest eq ""} { error "route_lib: no leaf buffer below $root_net" }
+        if {[[$nearest getMaster] getName] ni $clock_buffers} {
+            error "route_lib: the leaf [$nearest getName] is no buffer of the tree"
+        }
+
+        set macro [[$pin getInst] getName]
+        set suffix [regsub -all {[^A-Za-z0-9]+} $macro _]
+        set buffer [odb::dbInst_create [db_block] $master macro_clock_buffer_$suffix]
+        set net [odb::dbNet_create [db_block] macro_clock_$suffix]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+
+        set macro_box [[$pin getInst] getBBox]
+        set side [expr {$pin_x < [$macro_box xCenter] ? -1 : 1}]
+        $buffer setLocation [expr {$pin_x + $side * [dbu 1.0]}] $pin_y
+        $buffer setPlacementStatus PLACED
+        puts [format "route_lib: %s on the input of %s, %.1f um away" $macro [$nearest getName] [microns $best]]
+    }
 }

@@ -166,6 +166,16 @@ foreach entry $ranked {
     }
 }
 
+# A level may fix the domain of some chains, since its constraints time those
+# chains' ports against their own clock.
+if {[info exists ::scan_chain_domains]} {
+    dict for {chain domain} $::scan_chain_domains {
+        if {[lindex $chain_domains $chain] ne $domain} {
+            error "scan_stitch: chain $chain holds domain [lindex $chain_domains $chain], the constraints expect $domain"
+        }
+    }
+}
+
 # SCAN INPUTS
 proc port_net {block name} {
     set bterm [$block findBTerm $name]

@@ -1,49 +1,45 @@
-# PARTITION CLOCK TREE, ROUTING AND FINAL STAGE
-# This file is read before the Makefile names the partition, so the paths that
-# the rules need are set here.
-ROUTE_DESIGN := vlrb_part
-ROUTE_DIR := build/$(ROUTE_DESIGN)
-ROUTE_SDC := $(wildcard constraints/$(ROUTE_DESIGN).*.sdc)
-ROUTE_COMMON := flow/lib.tcl flow/route_lib.tcl flow/$(ROUTE_DESIGN)/setup.tcl $(ROUTE_SDC)
+# CLOCK TREE, ROUTING AND FINAL STAGE
+# Both levels run the same stages from their placed database. Each level's own
+# clock tree script lies in flow/LEVEL/, routing and the final stage are shared,
+# and the level's setup gives their settings.
+# $(call route_stages,LEVEL,PREFIX,ENVIRONMENT VARIABLE,EXTRA INPUTS,GDS OF HARDENED BLOCKS)
+define route_stages
+$(2)_ROUTE_COMMON := flow/lib.tcl flow/route_lib.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) $(4)
+
+.PHONY: $(2)-cts $(2)-route $(2)-final $(2)-gds
+$(2)-cts: build/$(1)/cts.odb
+$(2)-route: build/$(1)/route.odb
+$(2)-final: build/$(1)/final.odb build/$(1)/final.gds
+$(2)-gds: build/$(1)/final.gds
+
+build/$(1)/cts.hash: build/$(1)/place.odb $$($(2)_ROUTE_COMMON) flow/$(1)/cts.tcl FORCE
+	@$$(call hash_inputs,$$@,build/$(1)/place.odb $$($(2)_ROUTE_COMMON) flow/$(1)/cts.tcl,$$(LIB_FAST) $$(DONT_USE))
+
+build/$(1)/cts.odb: build/$(1)/cts.hash
+	@$$(call run_layout,flow/$(1)/cts.tcl,build/$(1)/logs/cts.log,$$($(3)))
+
+build/$(1)/route.hash: build/$(1)/cts.odb $$($(2)_ROUTE_COMMON) flow/route.tcl FORCE
+	@$$(call hash_inputs,$$@,build/$(1)/cts.odb $$($(2)_ROUTE_COMMON) flow/route.tcl,$$(DONT_USE))
+
+build/$(1)/route.odb: build/$(1)/route.hash
+	@$$(call run_layout,flow/route.tcl,build/$(1)/logs/route.log,$$($(3)))
+
+build/$(1)/final.hash: build/$(1)/route.odb $$($(2)_ROUTE_COMMON) flow/final.tcl FORCE
+	@$$(call hash_inputs,$$@,build/$(1)/route.odb $$($(2)_ROUTE_COMMON) flow/final.tcl,)
+
+build/$(1)/final.odb: build/$(1)/final.hash
+	@$$(call run_layout,flow/final.tcl,build/$(1)/logs/final.log,$$($(3)))
+
+# GDS: the final DEF with the kit's cell layouts and the hardened blocks merged in
+# by KLayout. The SRAMs have no layout and stay empty cells.
+build/$(1)/final.gds: build/$(1)/final.odb flow/merge_gds.py $(5)
+	@echo 'gds: $$@'
+	@python3 flow/merge_gds.py --def build/$(1)/final.def --top $(1) \
+		--lyt $$(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(LAYOUT_LEF_$(2)) --gds $$(KIT_GDS_FILES) $(if $(5),--blocks $(5)) \
+		--empty 'fakeram7_.*' --out $$@ > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+endef
+
+KIT_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The top reads the partition's views, which follow its final database.
 PART_VIEWS_FROM ?= final
-
-.PHONY: part-cts part-route part-final part-gds
-part-cts: $(ROUTE_DIR)/cts.odb
-part-route: $(ROUTE_DIR)/route.odb
-part-final: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/views/$(ROUTE_DESIGN).lef
-part-gds: $(ROUTE_DIR)/final.gds
-
-# Clock tree, with setup and hold repair at the slow and fast corners
-ROUTE_CTS_IN := $(ROUTE_COMMON) flow/$(ROUTE_DESIGN)/cts.tcl
-$(ROUTE_DIR)/cts.hash: $(ROUTE_DIR)/place.odb $(ROUTE_CTS_IN) FORCE
-	@$(call hash_inputs,$@,$(ROUTE_DIR)/place.odb $(ROUTE_CTS_IN),$(LIB_FAST) $(DONT_USE))
-
-$(ROUTE_DIR)/cts.odb: $(ROUTE_DIR)/cts.hash
-	@$(call run_layout,flow/$(ROUTE_DESIGN)/cts.tcl,$(ROUTE_DIR)/logs/cts.log,$(PART_ENV))
-
-# Global route, detailed route and fill
-ROUTE_ROUTE_IN := $(ROUTE_COMMON) flow/$(ROUTE_DESIGN)/route.tcl
-$(ROUTE_DIR)/route.hash: $(ROUTE_DIR)/cts.odb $(ROUTE_ROUTE_IN) FORCE
-	@$(call hash_inputs,$@,$(ROUTE_DIR)/cts.odb $(ROUTE_ROUTE_IN),$(DONT_USE))
-
-$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.hash
-	@$(call run_layout,flow/$(ROUTE_DESIGN)/route.tcl,$(ROUTE_DIR)/logs/route.log,$(PART_ENV))
-
-# Final database, DEF, netlist and parasitics, timed on extracted wires
-ROUTE_FINAL_IN := $(ROUTE_COMMON) flow/$(ROUTE_DESIGN)/final.tcl
-$(ROUTE_DIR)/final.hash: $(ROUTE_DIR)/route.odb $(ROUTE_FINAL_IN) FORCE
-	@$(call hash_inputs,$@,$(ROUTE_DIR)/route.odb $(ROUTE_FINAL_IN),)
-
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/final.hash
-	@$(call run_layout,flow/$(ROUTE_DESIGN)/final.tcl,$(ROUTE_DIR)/logs/final.log,$(PART_ENV))
-
-# GDS: the final DEF with the kit's cell layouts merged in by KLayout. The SRAMs
-# have no layout and stay empty cells.
-ROUTE_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/merge_gds.py
-	@echo 'gds: $@'
-	@python3 flow/merge_gds.py --def $(ROUTE_DIR)/final.def --top $(ROUTE_DESIGN) \
-		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --gds $(ROUTE_GDS_FILES) \
-		--empty 'fakeram7_.*' --out $@ > $(ROUTE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/logs/gds.log; exit 1; }

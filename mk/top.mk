@@ -13,10 +13,12 @@ TOP_BLOCK := vlrb_part
 TOP_BLOCK_VIEWS ?= build/$(TOP_BLOCK)/views
 PART_VIEW_LEF ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK).lef
 PART_VIEW_SLOW ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK)_slow.lib
+PART_VIEW_FAST ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK)_fast.lib
 TOP_LEF_FILES = $(LEF_FILES) $(PART_VIEW_LEF)
 TOP_LIB_SLOW = $(LIB_SLOW) $(PART_VIEW_SLOW)
+TOP_LIB_FAST = $(LIB_FAST) $(PART_VIEW_FAST)
 
-TOP_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' LEF_FILES='$(TOP_LEF_FILES)' LIB_SLOW='$(TOP_LIB_SLOW)' \
+TOP_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' LEF_FILES='$(TOP_LEF_FILES)' LIB_SLOW='$(TOP_LIB_SLOW)' LIB_FAST='$(TOP_LIB_FAST)' \
 	DONT_USE='$(DONT_USE)' BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) FLOW_DIR=flow \
 	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) NETLIST=$(TOP_DIR)/synth.v
 
@@ -40,8 +42,10 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 		SYNTH_BLACKBOXES=$(TOP_BLOCK) SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/reports)
 
 # Floorplan, pins, taps, power grid and the scan swap
+# The partition's abstract is copied into the database here, so its content
+# counts as an input of the floorplan.
 TOP_FLOORPLAN_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl \
-	flow/scan_swap.tcl $(TOP_SDC_ALL)
+	flow/scan_swap.tcl $(TOP_SDC_ALL) $(PART_VIEW_LEF) $(PART_VIEW_SLOW)
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_FLOORPLAN_IN) FORCE
 	@$(call hash_inputs,$@,$(TOP_DIR)/synth.v $(TOP_FLOORPLAN_IN),$(TOP_LEF_FILES))
 

@@ -20,4 +20,9 @@ top    placement           +32.3      0         not run    n/a       not run  68
 top    trial global route  n/a        n/a       not run    24,959    not run  68.1%  208,903 die        top_placement
 top    placement           +15.4      0         not run    n/a       not run  68.1%  208,806 die        top_placement
 top    trial global route  +16.5      0         not run    13        not run  68.0%  208,806 die        top_congestion
+top    clock tree, run B   -233.1     -1,809    +1.4       n/a       not run  68.1%  208,806 die        top_route
+top    clock tree, run C   +0.3       0         +5.1       n/a       not run  68.4%  208,806 die        top_route
+top    detailed route, E   not run    not run   not run    0         4,582    68.4%  208,806 die        top_route
+top    detailed route, G   not run    not run   not run    0         3,962    68.4%  212,504 die        top_route
+top    detailed route, H   -67.0      -4,895    +6.9 (FF)  0         0        67.6%  212,504 die        top_route
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================

@@ -15,14 +15,7 @@ set_wire_rc -clock -layer M5
 # The SRAMs' clock pins are taken off before the tree is built, and fed from the
 # register tree afterwards, so that the SRAMs are not balanced as a tree of their
 # own apart from the flops around them.
-set clock_net [[db_block] findNet clk]
-set sram_clock_pins {}
-foreach inst [insts_of_master $macro_master] {
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] ne $clock_net} { error "cts: [$inst getName] is not clocked by clk" }
-    lappend sram_clock_pins $pin
-    $pin disconnect
-}
+set sram_clock_pins [detach_clock_pins [insts_of_master $macro_master] clk]
 
 # CLOCK TREE
 # Super-low-threshold buffers give a tree of about 240 ps at the slow corner,
@@ -42,66 +35,9 @@ set_clock_latency -20 $output_clock_pins
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_max_diameter 25 {*}[clock_tree_options]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own on the input net of the nearest leaf buffer
-# that no clock gate feeds, so that it is clocked with the flops beside it. A copy
-# of the leaf itself was too weak for the 25 fF clock pin (73 ps edges).
-set sram_clock_buffer BUFx12f_ASAP7_75t_SL
-
-proc tree_leaves {net} {
-    set leaves {}
-    set drives_registers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} continue
-        if {[$inst findITerm CLK] ne "NULL"} {
-            set drives_registers 1
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend leaves {*}[tree_leaves [$output getNet]]
-            }
-        }
-    }
-    if {$drives_registers} { lappend leaves [[$net getFirstOutput] getInst] }
-    return $leaves
-}
-
-set leaves [tree_leaves $clock_net]
-puts "cts: [llength $leaves] leaf buffers without a clock gate"
-set die [[db_block] getDieArea]
-set index 0
-foreach pin $sram_clock_pins {
-    set pin_x [[$pin getBBox] xCenter]
-    set pin_y [[$pin getBBox] yCenter]
-    set nearest ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    if {[[$nearest getMaster] getName] ni $clock_buffers} {
-        error "cts: the leaf [$nearest getName] is no buffer of the tree"
-    }
-
-    set buffer [odb::dbInst_create [db_block] [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-    set net [odb::dbNet_create [db_block] sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-
-    # Beside the clock pin, on the logic side of the macro
-    set side [expr {$pin_x < [$die xCenter] ? 1 : -1}]
-    $buffer setLocation [expr {$pin_x + $side * [dbu 1.0]}] $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on the input of %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] [microns $best]]
-    incr index
-}
+# A copy of the leaf buffer itself was too weak for the 25 fF clock pin (73 ps
+# edges), so each SRAM gets a larger buffer of its own.
+hang_on_register_tree $sram_clock_pins clk BUFx12f_ASAP7_75t_SL $clock_buffers
 detailed_placement
 
 # TIMING AFTER THE TREE
@@ -113,9 +49,6 @@ estimate_parasitics -placement
 report_corners cts_unrepaired {slow fast}
 
 # REPAIR
-# Hold keeps 5 ps in hand at both corners, since the block's hold reads a few ps
-# worse in flat timing at the top.
-set hold_margin 5
 set_repair_effort $area_per_period
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 

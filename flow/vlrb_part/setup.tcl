@@ -32,3 +32,11 @@ set place_density 0.62
 set lane_band 15.0                   ;# lane output register within this of the north edge
 set setup_margin 0
 set area_per_period 20
+set hold_margin 5                    ;# ps, since hold inside a block reads a few ps worse in flat timing
+
+# ROUTING
+# The kit's flat cut of 0.25 left 149 tracks of overflow, most at the SRAM pin
+# edges and on M3 in the middle band. M3 has no supply straps and carries most
+# of the band's vertical wiring, so it keeps all its tracks, and the other layers
+# lose a tenth.
+set route_adjustments {M2 0.10 M3 0.0 M4-M6 0.10}

@@ -27,10 +27,13 @@ write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$c
 # The top may route only over the north band on M6, so the abstract blocks the
 # base layers and M1 to M5 over the whole partition, and M6 up to the band. The
 # band's own blockage, which keeps the partition's wiring out, is left out for that.
-# On the pin layer every pin keeps a notch, one spacing wider than the pin and
-# one spacing deeper, so that the top's wires reach it from outside the die.
+# On the pin layer every pin keeps a notch, one wide-metal spacing wider than the
+# pin on each side and one deeper, so that the top's wires reach it from outside
+# the die.
 proc obstruct_around_pins {layer die} {
-    set spacing [$layer getSpacing]
+    # A wide obstruction needs the spacing of wide metal from the spacing table,
+    # three times the layer's minimum on M5.
+    set spacing [$layer getSpacing [dbu 1.0] [dbu 1.0]]
     set south_depth 0
     set north_depth 0
     set south_cuts {}
@@ -67,6 +70,50 @@ proc obstruct_around_pins {layer die} {
     }
 }
 
+# The abstract also lists the partition's own wires as obstructions, those on
+# the pins included, which the top's wires would then touch as they land. Each
+# obstruction on the pin layer that lies within a pin's width and the notch's
+# depth is the pin's own metal, and is dropped.
+proc drop_pin_stubs {lef_file layer_name} {
+    set channel [open $lef_file]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set pins {}
+    set section ""
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*PIN } $line]} { set section pin }
+        if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+        if {[regexp {^\s*LAYER (\S+)} $line -> layer]} continue
+        if {$section eq "pin" && $layer eq $layer_name && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+            lappend pins [list $x0 $x1]
+        }
+    }
+
+    set kept {}
+    set dropped 0
+    set section ""
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*PIN } $line]} { set section pin }
+        if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+        regexp {^\s*LAYER (\S+)} $line -> layer
+        if {$section eq "obs" && $layer eq $layer_name && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+            set stub 0
+            foreach pin $pins {
+                if {$x0 >= [lindex $pin 0] && $x1 <= [lindex $pin 1] && ($y1 - $y0) < 1.0} { set stub 1; break }
+            }
+            if {$stub} { incr dropped; continue }
+        }
+        lappend kept $line
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "views: $dropped obstructions on $layer_name dropped from the pins"
+}
+
 if {$corner eq "slow"} {
     foreach obstruction [[db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
     set die [[db_block] getDieArea]
@@ -84,4 +131,5 @@ if {$corner eq "slow"} {
     }
     # The default bloat grows the shapes back over the notches, so none is asked for.
     write_abstract_lef -bloat_factor 0 $build_dir/views/$design.lef
+    drop_pin_stubs $build_dir/views/$design.lef $pin_layer
 }

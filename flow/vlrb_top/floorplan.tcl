@@ -1,8 +1,10 @@
-source flow/vlrb_top/setup.tcl
+source [file join [file dirname [info script]] setup.tcl]
+
+read_platform slow
 
 read_verilog [flow_files NETLIST]
 link_design vlrb_top
-read_constraints [flow_env SDC_FUNC]
+read_constraints $sdc_func
 set block [db_block]
 
 # DIE
@@ -15,7 +17,11 @@ set partition [[ord::get_db] findMaster vlrb_part]
 set part_width [microns [$partition getWidth]]
 set part_height [microns [$partition getHeight]]
 set channel 12.0
-set strip_height 97.2
+# The strip's height is a whole number of rows, of M6 strap pitches (5.4 um) and
+# of the router's gcells (0.57 um), so that the partitions' south edge, where
+# every fill wire turns into a pin, falls on a gcell boundary. At 97.2 um that
+# edge cut a row of gcells in half, and those half gcells overflowed.
+set strip_height 102.6
 set track 0.048
 
 set west [snap $channel $track]

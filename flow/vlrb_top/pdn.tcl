@@ -7,11 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STRIP AND CHANNELS
 # M1 and M2 rails, M5 straps to reach them and the SRAMs' M4 rails, M6 straps in
 # the strip and M7 straps over the whole die, which are the supply pins. The
-# partitions block M5 and M6, so those straps stop at the partition edges.
+# partitions block M5 and M6, so those straps stop at the partition edges. The
+# first M5 straps stand 1.2 um in, clear of the M4 pins on the west edge, which
+# their via stacks down to the rails would otherwise touch.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 
@@ -33,4 +35,18 @@ define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeram7_64x21} \
     -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}
 
+# The partitions leave M6 open in their north band for the top's signals, so the
+# top's M6 straps are kept off the partitions while the grid is built, and the
+# band stays free for the B0 lane bus. The M5 straps stop 1 um short of each
+# partition, since the partitions' pins do not keep clear of them, and a wire can
+# then turn into a pin above a strap.
+set strap_keepouts {}
+foreach inst [insts_of_master vlrb_part] {
+    set box [$inst getBBox]
+    lappend strap_keepouts [odb::dbObstruction_create [db_block] [[ord::get_db_tech] findLayer M6] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend strap_keepouts [odb::dbObstruction_create [db_block] [[ord::get_db_tech] findLayer M5] \
+        [$box xMin] [expr {[$box yMin] - [dbu 1.0]}] [$box xMax] [$box yMax]]
+}
 pdngen
+foreach keepout $strap_keepouts { odb::dbObstruction_destroy $keepout }

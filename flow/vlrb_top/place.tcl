@@ -1,7 +1,9 @@
-source flow/vlrb_top/setup.tcl
+source [file join [file dirname [info script]] setup.tcl]
+
+read_platform slow
 
 open_stage floorplan
-read_constraints [flow_env SDC_FUNC]
+read_constraints $sdc_func
 set_top_layers
 
 # FIRST PLACEMENT AND SCAN CHAINS

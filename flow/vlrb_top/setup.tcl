@@ -1,15 +1,15 @@
-source flow/lib.tcl
+source [file join [file dirname [info script]] .. lib.tcl]
 
-# LIBRARIES
-# The top is placed and repaired at the slow corner alone. Partition and SRAM
-# views stand at the end of the Liberty list.
-read_platform slow
+set design vlrb_top
+set sdc_func [flow_env SDC_FUNC]
 
 # LAYERS
 # Partitions own M1 to M6 over their area, so the top's wires cross them on M7 only.
+set top_layer M7
+
 proc set_top_layers {} {
     set_wire_values
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
 }
 
 # SCAN
@@ -21,3 +21,16 @@ set own_scan_first [expr {4 * $part_chain_count}]
 set own_scan_last [expr {$own_scan_first + $scan_chain_count - 1}]
 set scan_in_ports [bus_bits scan_in $own_scan_first $own_scan_last]
 set scan_out_ports [bus_bits scan_out $own_scan_first $own_scan_last]
+set scan_chain_domains {0 pclk}     ;# the APB chain, timed against pclk
+
+# REPAIR
+set setup_margin 0
+set area_per_period 20
+set hold_margin 5                    ;# ps, for flat timing against the partitions' views
+
+# ROUTING
+# Layers with supply straps keep a tenth of their tracks in hand. M3 and M4 carry
+# no straps, only the via stacks down to the rails, so they keep all their tracks.
+# A tenth on every layer left 3 tracks over on the horizontal layers in the
+# crossbar band, just under the partitions.
+set route_adjustments {M2 0.10 M3-M4 0.0 M5-M7 0.10}

@@ -1,5 +1,5 @@
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] .. route_lib.tcl]
+source [file join [file dirname [info script]] $::env(DESIGN) setup.tcl]
+source [file join [file dirname [info script]] route_lib.tcl]
 
 read_platform {slow fast}
 open_stage cts
@@ -9,17 +9,12 @@ set_wire_values
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_repair_effort $area_per_period
-set hold_margin 5                    ;# ps, as after the tree
 
 # GLOBAL ROUTE
-# The kit's flat cut of 0.25 left 149 tracks of overflow, most at the SRAM pin
-# edges and on M3 in the middle band. M3 has no supply straps and carries most
-# of the band's vertical wiring, so it keeps all its tracks, and the other layers
-# lose a tenth. Judged at global route, this leaves no overflow. Any overflow
-# stops the stage, since detailed routing would then fail.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.0
-set_global_routing_layer_adjustment M4-$top_layer 0.10
+# Any overflow stops the stage, since detailed routing would then fail.
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 set congestion_report $build_dir/reports/route_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
@@ -39,6 +34,7 @@ if {$antenna_violations > 0} { error "route: $antenna_violations antenna violati
 set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report
 puts "route: [regexp -all {violation type:} [read_file $drc_report]] violations after the first detailed route"
+write_db $build_dir/route_unrepaired.odb
 
 # REPAIR ON EXTRACTED WIRES
 # Global-route estimates put the SRAM paths 100 ps short where extraction finds

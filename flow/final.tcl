@@ -1,5 +1,5 @@
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] .. route_lib.tcl]
+source [file join [file dirname [info script]] $::env(DESIGN) setup.tcl]
+source [file join [file dirname [info script]] route_lib.tcl]
 
 read_platform {slow fast}
 open_stage route
