@@ -25,4 +25,5 @@ top    clock tree, run C   +0.3       0         +5.1       n/a       not run  68
 top    detailed route, E   not run    not run   not run    0         4,582    68.4%  208,806 die        top_route
 top    detailed route, G   not run    not run   not run    0         3,962    68.4%  212,504 die        top_route
 top    detailed route, H   -67.0      -4,895    +6.9 (FF)  0         0        67.6%  212,504 die        top_route
+top    B0 trial, run F     -71.4      n/a       not run    0         not run  67.6%  212,504 die        b0_trial
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================

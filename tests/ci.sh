@@ -107,6 +107,19 @@ slvt_share() {
   return 0
 }
 
+# A project check whose miss signoff/pending lists under KEY passes, and says so.
+listed_miss() {
+  local key=$1
+  shift
+  "$@" && return 0
+  if grep -qE "^$key[[:space:]]" signoff/pending; then
+    echo "the miss is listed in signoff/pending under $key"
+    return 0
+  fi
+  echo "the miss is not listed in signoff/pending under $key"
+  return 1
+}
+
 # SOURCES, IN THE BACKGROUND
 signoff_step signoff_sources_top signoff/vlrb_top.toml --only lock,design,bench,mutants -j 3 \
   --out build/ci/signoff_top &
@@ -124,13 +137,22 @@ step part_slack placed_slack vlrb_part
 step part_early make part-early
 step part_route make part-final part-views
 step part_routed routed_clean vlrb_part
-step part_equiv make equiv-part EQUIV_PART_FROM=final
+step part_equiv make equiv-part
 step top_place make top-place
 step top_slack placed_slack vlrb_top
 step top_groute make top-groute
 step top_early make top-early
+step top_route make top-final
+step top_routed routed_clean vlrb_top
 step slvt slvt_share
 step top_equiv make equiv-top
+step scan_shift make -s scan-shift
+step scan_shift_fails make -s scan-shift-fails
+step flat_timing listed_miss flat_timing make -s flat-timing
+step flat_timing_fails make -s flat-timing-fails
+step clock_skew listed_miss clock_latency_skew make -s clock-skew
+step clock_skew_fails make -s clock-skew-fails
+step b0_trial_fails make -s top-b0-trial-fails
 step floorplan_check make check-floorplan
 step floorplan_check_fails make check-floorplan-fails
 

@@ -1,0 +1,19 @@
+# SIGN-OFF
+# Rebuilds both levels to GDS and their views, runs the sign-off command on the
+# partition and then on the top, one at a time, and then the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := xcheck xcheck-fails scan-shift scan-shift-fails flat-timing flat-timing-fails \
+	clock-skew clock-skew-fails check-floorplan check-floorplan-fails equiv-part equiv-top \
+	top-b0-trial top-b0-trial-fails
+
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) part-final part-views top-final
+	@status=0; \
+	signoff run signoff/vlrb_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/vlrb_part --record || status=1; \
+	signoff run signoff/vlrb_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/vlrb_top --record || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
