@@ -3,7 +3,7 @@ SYNTH_EXE := gatesyn
 PNR_EXE := laypnr
 EQUIV_EXE := eqcheck
 
-THREADS ?= 4
+THREADS ?= 8
 
 # $(call run_synthesis,LOG,VARIABLES) runs tools/synth.tcl, which takes its inputs
 # from the SYNTH_* words in VARIABLES. The log is kept whole and its tail shown on failure.
