@@ -14,19 +14,23 @@ TOP_BLOCK_VIEWS ?= build/$(TOP_BLOCK)/views
 PART_VIEW_LEF ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK).lef
 PART_VIEW_SLOW ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK)_slow.lib
 PART_VIEW_FAST ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK)_fast.lib
+PART_VIEW_TYPICAL ?= $(TOP_BLOCK_VIEWS)/$(TOP_BLOCK)_typical.lib
 TOP_LEF_FILES = $(LEF_FILES) $(PART_VIEW_LEF)
 TOP_LIB_SLOW = $(LIB_SLOW) $(PART_VIEW_SLOW)
 TOP_LIB_FAST = $(LIB_FAST) $(PART_VIEW_FAST)
+TOP_LIB_TYPICAL = $(LIB_TYPICAL) $(PART_VIEW_TYPICAL)
 
 TOP_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' LEF_FILES='$(TOP_LEF_FILES)' LIB_SLOW='$(TOP_LIB_SLOW)' LIB_FAST='$(TOP_LIB_FAST)' \
+	LIB_TYPICAL='$(TOP_LIB_TYPICAL)' \
 	DONT_USE='$(DONT_USE)' BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) FLOW_DIR=flow \
 	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) NETLIST=$(TOP_DIR)/synth.v
 
-.PHONY: top-synth top-floorplan top-place top-groute top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-groute top-views top-picture top-early top-clean
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-groute: $(TOP_DIR)/groute.odb
+top-views: $(TOP_DIR)/views/$(TOP).lef
 top-picture: doc/images/$(TOP)_placed.png
 
 # Synthesis, partitions as black boxes. The reset synchronizers need the flop
@@ -78,3 +82,13 @@ top-early: $(TOP_DIR)/place.odb
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# Views for the chip: an abstract and one Liberty a corner, each corner in a
+# session of its own, from the final database.
+TOP_VIEWS_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/views.tcl $(TOP_SDC_ALL)
+$(TOP_DIR)/views.hash: $(TOP_DIR)/final.odb $(TOP_VIEWS_IN) FORCE
+	@$(call hash_inputs,$@,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_VIEWS_IN),)
+
+$(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/views.hash
+	@$(foreach corner,slow typical fast,$(call run_layout,flow/$(TOP)/views.tcl,$(TOP_DIR)/logs/views_$(corner).log, \
+		$(TOP_ENV) VIEW_CORNER=$(corner));)
