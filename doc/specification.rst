@@ -552,29 +552,37 @@ Clock tree and latency budget
 -----------------------------
 
 The top clock runs from the southwest pin east along the strip to its middle,
-then as a balanced H-tree to the four partition clock pins (middle of each
-partition's south edge) and to the top's register groups. The west branches
-are padded to match the east ones.
+then as two equal branches to taps between partitions 0 and 1 and between
+partitions 2 and 3. The trunk and branches are buffers placed by script,
+65 um apart, 4 um above the skid macro rows, on wires of twice the width and
+spacing. Each tap drives the clock pins of its two partitions and the
+top's registers on its side of the middle, so the west half is padded by
+the same wire and buffers as the east half. The tree builder builds below
+the taps. It builds the trees behind the clock gates first, and then the
+taps' trees, which count the delay behind each gate and the partitions'
+insertion delay from their views. The APB clock has a tree of its own.
 
 Latency is budgeted by sink, not by level:
 
 =========================  ================  ==============  ============
 Sink                       Top tree          Partition tree  Total
 =========================  ================  ==============  ============
-partition flops and SRAMs  about 250 ps to   about 200 ps    about 450 ps
+partition flops and SRAMs  about 310 ps to   about 220 ps    about 530 ps
                            the pin
-top flops and SRAMs        padded to 450 ps                  about 450 ps
+top flops and SRAMs        padded to match                   about 555 ps
 =========================  ================  ==============  ============
 
-The partition gives its pin-to-register latency in its abstract, which must
-come from the routed partition. The top pads its register groups to the
-partition pin arrival plus that latency. All registers then see about 450 ps
-against the limit of 640 ps. For the 120 ps skew limit across both levels we
-allow 30 ps between the four partition pin arrivals, 40 ps inside each
-partition's tree and 40 ps between the top's groups and the 450 ps target,
-which leaves 10 ps. SRAM clock pins hang on the register tree at both levels,
-and the read path below assumes no skew between macro and flop. The crossbar
-to fill port paths are the ones most exposed to hold at the fast corner.
+The partition gives its pin-to-register latency in its abstract, which comes
+from the routed partition. The top pads its register groups to the
+partition pin arrival plus that latency. The plan's 450 ps assumed 250 ps
+to the partition pins. The trunk and branches take about 300 ps of that at
+the slow corner over some 690 um from the pin to the farthest partition,
+close to the shortest path there is. On the routed top the latest register
+sees 588 ps against the limit of 640 ps, and the registers of both levels
+spread over 81 ps against 120 ps (the clock check across levels, at the
+slow corner). SRAM clock pins hang on the register tree at both levels, and
+the read path below assumes no skew between macro and flop. The crossbar to
+fill port paths are the ones most exposed to hold at the fast corner.
 
 Budgets
 -------
