@@ -121,10 +121,10 @@ listed_miss() {
 }
 
 # SOURCES, IN THE BACKGROUND
-signoff_step signoff_sources_top signoff/vlrb_top.toml --only lock,design,bench,mutants -j 3 \
+signoff_step signoff_sources_top signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/ci/signoff_top &
 top_job=$!
-signoff_step signoff_sources_part signoff/vlrb_part.toml --only lock,design,bench,mutants -j 3 \
+signoff_step signoff_sources_part signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/ci/signoff_part &
 part_job=$!
 
