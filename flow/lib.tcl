@@ -238,3 +238,45 @@ proc place_pin_row {pins edge from to layer_name blocked {depth 0.5}} {
         incr index
     }
 }
+
+# GUIDE CUTS
+# The nets whose route guides cross a line, on each of the given layers, with
+# those among the watched nets (a dict keyed by name) and the layer's tracks
+# along the line, as a dict of layer and {nets N watched W tracks T}. A line at
+# x = position from low to high in y (axis x) counts horizontal layers, a line
+# at y = position vertical ones. Positions are in database units.
+proc guide_cut {guide_file axis position low high layers {watched {}}} {
+    set counts {}
+    set channel [open $guide_file]
+    set net ""
+    set seen {}
+    while {[gets $channel line] >= 0} {
+        if {$line eq "("} { set seen {}; continue }
+        if {$line eq ")"} { set net ""; continue }
+        if {[llength $line] == 1} { set net $line; continue }
+        lassign $line x0 y0 x1 y1 layer
+        if {$layer ni $layers || [dict exists $seen $layer]} continue
+        if {$axis eq "x"} {
+            if {$x0 >= $position || $x1 <= $position || $y1 <= $low || $y0 >= $high} continue
+        } else {
+            if {$y0 >= $position || $y1 <= $position || $x1 <= $low || $x0 >= $high} continue
+        }
+        dict set seen $layer 1
+        dict incr counts "$layer nets"
+        if {[dict exists $watched $net]} { dict incr counts "$layer watched" }
+    }
+    close $channel
+
+    set cut {}
+    foreach layer $layers {
+        set grid [[db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set tracks 0
+        foreach track [expr {$axis eq "x" ? [$grid getGridY] : [$grid getGridX]}] {
+            if {$track >= $low && $track < $high} { incr tracks }
+        }
+        set nets [expr {[dict exists $counts "$layer nets"] ? [dict get $counts "$layer nets"] : 0}]
+        set hits [expr {[dict exists $counts "$layer watched"] ? [dict get $counts "$layer watched"] : 0}]
+        dict set cut $layer [list nets $nets watched $hits tracks $tracks]
+    }
+    return $cut
+}

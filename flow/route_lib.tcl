@@ -159,3 +159,23 @@ proc hang_on_register_tree {pins root_net buffer_master clock_buffers} {
         puts [format "route_lib: %s on the input of %s, %.1f um away" $macro [$nearest getName] [microns $best]]
     }
 }
+
+# CLOCK TREE STAGE
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints find once the tree is built. Timing is then repaired at both
+# corners, and the stage saved.
+proc finish_clock_tree_stage {} {
+    set ::clock_tree_built 1
+    read_constraints $::sdc_func
+    estimate_parasitics -placement
+    report_corners cts_unrepaired {slow fast}
+
+    set_repair_effort $::area_per_period
+    repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin
+
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+    report_corners cts {slow fast}
+    save_stage cts
+}

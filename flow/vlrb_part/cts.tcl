@@ -40,22 +40,5 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_max_diameter 25 {
 hang_on_register_tree $sram_clock_pins clk BUFx12f_ASAP7_75t_SL $clock_buffers
 detailed_placement
 
-# TIMING AFTER THE TREE
-# Port budgets count from the registers' mean clock arrival, which the constraints
-# find once the tree is built.
-set ::clock_tree_built 1
-read_constraints $sdc_func
-estimate_parasitics -placement
-report_corners cts_unrepaired {slow fast}
-
-# REPAIR
-set_repair_effort $area_per_period
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-
-# DETAILED PLACEMENT
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_corners cts {slow fast}
-save_stage cts
+# TIMING AFTER THE TREE, REPAIR
+finish_clock_tree_stage

@@ -97,45 +97,6 @@ set fillers [llength [insts_of_master FILLER*]]
 remove_fillers
 
 # FIGURES
-# The nets whose guides cross a line, by layer, against the tracks of that layer
-# along the line. A vertical line at x from low to high in y counts horizontal
-# layers, a horizontal one vertical layers.
-proc cut_crossings {guide_file axis position low high layers watched} {
-    set crossings {}
-    set channel [open $guide_file]
-    set net ""
-    set seen {}
-    while {[gets $channel line] >= 0} {
-        if {$line eq "("} { set seen {}; continue }
-        if {$line eq ")"} { set net ""; continue }
-        if {[llength $line] == 1} { set net $line; continue }
-        lassign $line x0 y0 x1 y1 layer
-        if {$layer ni $layers || [dict exists $seen $layer]} continue
-        if {$axis eq "x"} {
-            if {$x0 >= $position || $x1 <= $position || $y1 <= $low || $y0 >= $high} continue
-        } else {
-            if {$y0 >= $position || $y1 <= $position || $x1 <= $low || $x0 >= $high} continue
-        }
-        dict set seen $layer 1
-        dict incr crossings "$layer all"
-        if {[dict exists $watched $net]} { dict incr crossings "$layer watched" }
-    }
-    close $channel
-
-    set lines {}
-    foreach layer $layers {
-        set grid [[db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-        set tracks 0
-        foreach track [expr {$axis eq "x" ? [$grid getGridY] : [$grid getGridX]}] {
-            if {$track >= $low && $track < $high} { incr tracks }
-        }
-        set all [expr {[dict exists $crossings "$layer all"] ? [dict get $crossings "$layer all"] : 0}]
-        set lane [expr {[dict exists $crossings "$layer watched"] ? [dict get $crossings "$layer watched"] : 0}]
-        lappend lines "$layer nets $all lane3 $lane tracks $tracks"
-    }
-    return $lines
-}
-
 proc worst_slack_of {args} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
     if {![llength $paths]} { error "b0_trial: no timed path $args" }
@@ -212,8 +173,8 @@ proc trial_figures {name watched route_options} {
         north_channel x $part3_east $north $die_north {M2 M4 M6} \
         north_band x $part3_east $band_bottom $north {M6} \
         east_channel y $north $part3_east $die_east {M3 M5 M7}] {
-        foreach line [cut_crossings $guide_file $axis [dbu $position] [dbu $low] [dbu $high] $layers $watched] {
-            puts $report "cut_${cut}_$line"
+        dict for {layer figures} [guide_cut $guide_file $axis [dbu $position] [dbu $low] [dbu $high] $layers $watched] {
+            puts $report "cut_${cut}_$layer nets [dict get $figures nets] lane3 [dict get $figures watched] tracks [dict get $figures tracks]"
         }
     }
 

@@ -35,7 +35,7 @@ proc chain_buffers {input_net from to count prefix} {
     for {set index 1} {$index <= $count} {incr index} {
         set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
         set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] ${prefix}_$index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] ${prefix}_buffer_$index]
         set output [odb::dbNet_create $block ${prefix}_$index]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -134,20 +134,5 @@ clock_tree_synthesis -clk_nets $tap_nets -max_skew 40 {*}$tree_options
 hang_on_register_tree $sram_clock_pins clk BUFx12f_ASAP7_75t_SL $clock_buffers
 detailed_placement
 
-# TIMING AFTER THE TREE
-set ::clock_tree_built 1
-read_constraints $sdc_func
-estimate_parasitics -placement
-report_corners cts_unrepaired {slow fast}
-
-# REPAIR
-set_repair_effort $area_per_period
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-
-# DETAILED PLACEMENT
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_corners cts {slow fast}
-save_stage cts
+# TIMING AFTER THE TREE, REPAIR
+finish_clock_tree_stage

@@ -27,44 +27,14 @@ foreach inst [$block getInsts] {
 }
 set strip_top [[[$block findInst u_part1] getBBox] yMin]
 
-proc cut_demand {guide_file cut_x y_low y_high} {
-    set demand {}
-    set channel [open $guide_file]
-    set net ""
-    set seen {}
-    while {[gets $channel line] >= 0} {
-        if {$line eq "("} { set seen {}; continue }
-        if {$line eq ")"} { set net ""; continue }
-        if {[llength $line] == 1} { set net $line; continue }
-        lassign $line x0 y0 x1 y1 layer
-        if {$x0 >= $cut_x || $x1 <= $cut_x || $y1 <= $y_low || $y0 >= $y_high} continue
-        if {[dict exists $seen $layer]} continue
-        dict set seen $layer 1
-        dict incr demand $layer
-    }
-    close $channel
-    return $demand
-}
-
-proc cut_tracks {layer y_low y_high} {
-    set grid [[db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    set count 0
-    foreach y [$grid getGridY] {
-        if {$y >= $y_low && $y < $y_high} { incr count }
-    }
-    return $count
-}
-
 set report [open $::build_dir/reports/groute_cut.txt w]
 puts $report "cut at x [microns $row_east] um, east end of link 0's macro row"
 foreach {label y_low y_high} [list "macro row" 0 $row_top "whole strip" 0 $strip_top] {
-    set demand [cut_demand $::build_dir/groute.guide $row_east $y_low $y_high]
     set total 0
     puts $report "$label, y 0 to [microns $y_high] um"
-    foreach layer {M2 M4 M6} {
-        set nets [expr {[dict exists $demand $layer] ? [dict get $demand $layer] : 0}]
-        set total [expr {$total + $nets}]
-        puts $report [format "  %-3s nets %5d  tracks %5d" $layer $nets [cut_tracks $layer $y_low $y_high]]
+    dict for {layer figures} [guide_cut $::build_dir/groute.guide x $row_east $y_low $y_high {M2 M4 M6}] {
+        set total [expr {$total + [dict get $figures nets]}]
+        puts $report [format "  %-3s nets %5d  tracks %5d" $layer [dict get $figures nets] [dict get $figures tracks]]
     }
     puts $report [format "  all nets %5d" $total]
 }
