@@ -57,6 +57,18 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode holds both synchronized resets inactive during shift"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+    "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+    "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+    "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "the registers are word aligned, so the byte offset is ignored, and no writable field is wider than five bits (CONFIG[4:0], ERROR[4:0], COUNT_CLEAR[0])"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
