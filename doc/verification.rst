@@ -26,6 +26,9 @@ File                          Contents
                               holds, the order in which it sends them
 ``tb/vlrb_beat.sv``           one beat waiting at a partner
 ``tb/cells/``                 a behavioural model of the kit's clock gate
+``tests/cases/bench_faults.py``              copies of the RTL with one fault each, and the
+                              run that must fail on each (see Faults in
+                              copies of the RTL)
 ============================  ===============================================
 
 The engine acts twice in each core cycle. At every edge with ``rst_n``
@@ -80,26 +83,33 @@ Run             Time      Checks of its own
 ``credits``     2.2 us    credit exhaustion, idle credit count, backlogs
                           draining while single beats follow, a partner that
                           keeps 40 credits across a reset
-``conflicts``   1.7 us    alternating conflict priority (9 or 10 edges), one
-                          stall per isolated conflict, link 1 lagging by one to
-                          three cycles at six windows, slot reuse after 31
-                          short loads
-``illegal``     2.3 us    every error bit, ERROR_TAG after a DUPLICATE or
+``conflicts``   2.0 us    alternating conflict priority (9 or 10 edges), one
+                          stall per isolated conflict, no RGS hit from
+                          sustained conflicts with caching off, link 1 lagging
+                          by one to three cycles at six windows, slot reuse
+                          after 31 short loads
+``illegal``     2.8 us    every error bit, ERROR_TAG after a DUPLICATE or
                           BAD_LENGTH, on both links at one edge, across a clear
-                          and across core resets, beats before the first credit
-``apb``         8.0 us    every register, RW1C, byte offsets, every unmapped
+                          and across core resets, beats before the first
+                          credit, NO_CREDIT on link 0 alone, NO_CREDIT beats
+                          up to a core reset
+``apb``         52.6 us   every register, RW1C, byte offsets, every unmapped
                           word below 0x080 and every mapped word with one of
-                          address bits 7 to 11 set, STALLS and RGS_HITSq
-``core_reset``  1.6 us    ``rst_n`` in mid-traffic and just before an edge with
+                          address bits 7 to 11 set, STALLS and RGS_HITSq,
+                          CYCLES past 65,535
+``core_reset``  2.4 us    ``rst_n`` in mid-traffic and just before an edge with
                           a dispatch, a credit pulse or a release, an access in
-                          the first cycle after release
-``apb_reset``   1.5 us    ``presetn`` alone and during a write, accesses during
-                          and across a core reset
-``mixed``       8.5 us    RGS hits per partition, window edges, fills far
-                          outside the window, FIFO replacement order
+                          the first cycle after release, cached groups across
+                          a core reset
+``apb_reset``   1.5 us    ``presetn`` alone, during a write and while
+                          ``apb_pready`` is high, accesses during and across a
+                          core reset
+``mixed``       11.7 us   RGS hits per partition, window edges, fills far
+                          outside the window, FIFO replacement order with one
+                          and with two fills a cycle
 ==============  ========  =====================================================
 
-Three of the cases need a word of explanation.
+Some of the cases need a word of explanation.
 
 * Far fills. With a window of 4 and the head held, the ``mixed`` run sends
   groups 4 to 23, 32 to 35, 64 to 67, 128 to 131 and 252 to 255 ahead of the
@@ -109,10 +119,36 @@ Three of the cases need a word of explanation.
   released one at a time, with RGS_HITSq read after each. Each partition
   must hit on the last D releases alone, with one D in all four partitions
   and 2 <= D <= 16. The test must allow every legal depth, because the
-  testbench cannot read ``RGS_DEPTH``. Two passes with the links swapped write every
-  entry from both fill ports.
+  testbench cannot read ``RGS_DEPTH``. Two passes with the links swapped
+  write every entry from both fill ports. A third pass sends groups 2k and
+  2k+1 on links 0 and 1 at the same edges, so that every partition caches
+  two fills in one cycle, and these must take consecutive entries.
 * Paced loads send each partition its quarter from the two links by turns,
   so that every partition's RGS is written from both ports.
+* Conflicts with caching off. The ``conflicts`` run sends both links to one
+  partition and bank at a time with a window of 0. Every stalled fill head
+  then has the next beat waiting in its second buffer entry, and RGS_HITSq
+  must not move.
+* Cached groups across a core reset. At the end of the ``core_reset`` run
+  twenty groups are cached ahead of a held head with a window of 31, which
+  leaves every RGS entry valid, and ``rst_n`` is then asserted. After the
+  reset the same three slots are loaded again with a window of 0 and
+  released. An entry left valid would hit. Its tag and data are those that
+  fill port 1 held while the store's clock gates stood open in the reset
+  (zero, since the links are idle), so it hits group 0 of slot 0 and shows
+  as a data mismatch and in RGS_HITSq.
+* NO_CREDIT after a core reset. In the ``illegal`` run link 0 alone sends
+  beats before the block has returned any credit, and ERROR and ERROR_TAG
+  must show them. Then both links send beats without credit at every edge
+  until ``rst_n`` falls, and ERROR must read zero after the reset.
+* ``apb_pready`` at a ``presetn``. The ``apb_reset`` run asserts ``presetn``
+  after the ``pclk`` edge that raises ``apb_pready`` and before the edge at
+  which the master samples it. The port's own gate must take ``apb_pready``
+  low at once, which the engine checks at that edge.
+* Counter carry. The ``apb`` run ends with 65,600 idle cycles after a
+  COUNT_CLEAR, so that CYCLES carries into its upper half and must still
+  match the cycles counted between the accesses. The run's watchdog is
+  44.5 us longer for this.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -165,8 +201,11 @@ Figure                      Depth 16    Depth 16    Depth 2    Limit
 ``ready_to_lane_cycles``    6           6           6          7, fixed for all
 ==========================  ==========  ==========  =========  ================
 
-All ten runs took 1.60 s together in Verilator in the sign-off's bench
-check, against the 40 s that the sign-off allows.
+All ten runs took 3.68 s together in Verilator in the sign-off's bench
+check of the top and 3.63 s in that of the partition (runs
+``signoff_top`` and ``signoff_part`` below), against the 40 s that the
+sign-off allows. The carry stretch of the ``apb`` run adds about 2 s, as
+timed with ``make sim``.
 
 Depth regression
 ----------------
@@ -174,7 +213,8 @@ Depth regression
 ``make sim-depth`` copies the RTL twice, sets the partition's
 ``RGS_DEPTH`` default to 2 in one copy and 16 in the other, and runs all
 ten runs on each. ``vlrb_top`` never overrides the parameter. Both depths
-pass.
+pass with the present testbench, which we ran with the same steps in
+folders of our own (``build/bench/depth2`` and ``build/bench/depth16``).
 
 Four-state reset check
 ----------------------
@@ -200,70 +240,144 @@ missing verdict line. Both pass on the current RTL.
 Mutants and coverage
 --------------------
 
-The sign-off's mutant check passed at both levels before the changes
-above. Top-level coverage was measured on the present testbench, and the
-partition's before the changes.
+We ran the sign-off's bench, coverage and mutant checks on the present
+testbench at both levels, one level at a time with two threads::
 
-=========  ================================  ==================================
-Level      Mutants                           Coverage
-=========  ================================  ==================================
-top        passed: 1 survivor of 30 drawn    passed: lines 99.58% (478 of 480),
-           over all modules, 6 of 20 in      branches 99.47% (188 of 189)
-           control logic
-partition  passed: 4 survivors               passed
-=========  ================================  ==================================
+   signoff run signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/bench/signoff_top
+   signoff run signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants -j 2 --out build/bench/signoff_part
 
-The line and branch that coverage misses are the counters' carry into their
-upper half (see below). The ``lengths`` case of a dispatch at the edge the
-head leaves its slot was added for the two branches of release select that
-the first coverage run reported.
+Every check that ran passed, and each run ended SIGNOFF PARTIAL because
+``--only`` left the others out.
 
-The mutant check has not been run again on the present testbench. Each
-survivor that a port can show now has a test. We checked each of these
-tests against a hand-edited copy of the RTL with that fault in it:
+=========  =================  =================  ===============  ===============
+Level      Lines              Branches           Mutants, all     Mutants,
+                                                                  control
+=========  =================  =================  ===============  ===============
+top        100% (480 of 480)  100% (189 of 189)  30 of 30 caught  16 of 20 caught
+partition  100% (105 of 105)  100% (33 of 33)    29 of 30 caught  19 of 20 caught
+bar        90%                90%                26 of 30         14 of 20
+=========  =================  =================  ===============  ===============
 
-==============================================  ============================
-Survivor                                        Run that now fails
-==============================================  ============================
-APB request address bit 7 stuck at 0            ``apb`` (0x080 reads ID)
-lane tag loaded while the read stage is idle    every run (idle lane check)
-ERROR_TAG hold flag stuck at 1                  ``illegal`` (beat error
-                                                after BAD_LENGTH)
-bit 3 of the caching distance stuck at 0        ``mixed`` (far fills)
-RGS write pointer bit 2 inverted                ``mixed`` (FIFO order)
-RGS entry 14 not loaded by a port 0 fill        ``mixed``, ``apb`` (paced
-                                                loads)
-port 1 head entry without its reset             ``core_reset``,
-                                                ``apb_reset``
-==============================================  ============================
+The runs took 37 minutes at the top and 34 at the partition, while other
+jobs ran on the machine. The draw is the one that CI made before (see
+below), since neither the RTL nor the seed has changed. An earlier pair of
+the same runs, before the ``illegal`` run sent NO_CREDIT beats on link 0
+alone, gave the same coverage and left top mutant 26 as a survivor (29 of
+30 caught at the top).
 
-The last of these fails with the testbench as it was before these changes
-too. The top level's RTL has changed since that mutant run.
+Faults in copies of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Survivors that remain
-~~~~~~~~~~~~~~~~~~~~~
+``tests/cases/bench_faults.py`` copies ``rtl/`` once for each fault into a folder of its
+own, edits the copy, runs all ten runs on it with ``make sim-all`` and fails
+unless the run named for the fault fails. A fault of one instance goes into
+a renamed copy of its module that only that instance uses. ``rtl/`` itself
+is never edited. We ran ``tests/cases/bench_faults.py --out build/bench/faults``, which
+ended with FAULTS CAUGHT:
 
-No port can show these in a short run, and the design is not changed to
-remove them.
+=======================================================  ========================
+Fault                                                    Runs that failed
+=======================================================  ========================
+APB request address bit 7 stuck at 0                     ``apb``
+lane tag loaded while the read stage is idle             all ten
+ERROR_TAG hold flag stuck at 1                           ``illegal``
+bit 3 of the caching distance stuck at 0                 ``mixed``
+RGS write pointer bit 2 inverted                         ``mixed``
+RGS entry 14 loaded from port 1 on a port 0 fill         ``credits``,
+                                                         ``conflicts``, ``apb``,
+                                                         ``mixed``
+port 1 head valid kept through a core reset              ``core_reset``,
+                                                         ``apb_reset``
+RGS entry 4 valid kept through a reset (``u_part0``)     ``core_reset``
+two cached fills moving the RGS pointer by one           ``mixed``
+second buffer entry always in the window (``u_part2``)   ``conflicts``
+``err_no_credit`` of ``u_link0`` never set               ``illegal``
+``err_no_credit`` kept through a core reset              ``illegal``
+APB port gate synchronizer without ``presetn``           ``apb_reset``
+upper half of every counter never incremented            ``apb``
+=======================================================  ========================
 
-* Counter bit 23 needs 8,388,608 events. No run reaches even 65,536, so the
-  carry flag into the upper half of every counter is never set, which is
-  also what coverage misses. An idle stretch of 66,000 cycles
-  took 4.2 s of RTL simulation. We left it out to keep gate-level and
-  mutant runs short.
-* The SRAM models' read enable during a write. A read in a write cycle
-  changes ``rd_out`` at the edge after the write, but every read's data is
-  taken at the edge after its read and no later, so no register sees the
-  change.
-* The skid queue's SRAM enable while idle. An extra read changes the
-  macro's output in a cycle after which nothing takes it, since the output
-  register only takes data in the cycle after an issued read.
-* A clock gate's reset term while its enable is low. Only data registers
-  without a reset sit behind the gates (RGS entries, fill buffer entries,
-  lane data), and each is loaded again before it is used. Two-state runs
-  cannot see the term. The four-state check also passes with the term
-  removed, because it judges control outputs only. Lane data then stays
-  unknown until the first transfer, which the interface allows.
+The first seven answer survivors of an earlier draw, and the next four
+answer the CI draw. The last three check the new cases for NO_CREDIT
+across a reset, ``apb_pready`` at a ``presetn`` and the counter carry. The
+script also runs the faults of the next two sections and prints their
+outcome without judging it. It took 3 min 5 s. A copy of the script whose
+entry for the RGS entry 4 fault named ``workload`` as the run that must fail
+ended with "FAULTS MISSED: rgs_entry4_valid_kept" and exit 1. CI does not
+run the script yet.
+
+The CI draw
+~~~~~~~~~~~
+
+The mutant check in CI (``make ci``, 1,241 s at the top and 1,263 s at the
+partition on 3 cores) left seven survivors at the top and three at the
+partition. Four of them now fail a run, as the table above shows: the
+valid bit of RGS entry 4 in ``u_part0`` not cleared by the core reset
+(mutant 16, ``core_reset``), the window bit of a second buffer entry in
+``u_part2`` stuck at 1 (mutant 20, ``conflicts``), ``err_no_credit`` of
+``u_link0`` (mutant 26, ``illegal``) and two cached fills moving the RGS
+pointer by one (partition mutant 28, ``mixed``). Mutant 26 was listed as a
+flag not cleared by the reset, but the mutated netlist holds the flag's
+whole next value at 0, so link 0 never reports NO_CREDIT. No run sent a
+NO_CREDIT beat on link 0 alone before. The others survived our runs too
+and are listed below.
+
+Survivors that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port shows these in functional operation, or none in a run of the
+sign-off's length. The sign-off did not try them for differences that no
+output uses, because the design is too large for that analysis. Each was
+also run as a copy of the RTL with ``tests/cases/bench_faults.py`` and passed all ten runs.
+The design is not changed to remove them.
+
+* Top mutant 106, ``capture`` of the APB port's own reset synchronizer
+  without its reset. After ``presetn`` rises the port gate then opens one
+  ``pclk`` edge early, at an edge where the main APB synchronizer still
+  holds the ready register in reset, so ``apb_pready`` stays low. Only a
+  change of ``test_mode`` during the reset would show it. A gate that loses
+  ``presetn`` altogether is caught by ``apb_reset``.
+* Top mutant 100, bit 23 of the counters' upper half stuck at 0. It needs
+  8,388,608 events. The 65,600 cycles of the carry stretch cost about 2 s
+  of simulation, so bit 23 would take about four minutes in one run, far
+  beyond the 40 s that the sign-off allows all runs together.
+* Top mutant 95 and partition mutant 2, the SRAM models' read enable during
+  a write (``fakeram7_64x21`` in the skid queue, ``fakeram7_64x256`` in a
+  partition bank). A read in a write cycle changes ``rd_out`` at the edge
+  after the write, but every read's data is taken at the edge after its
+  read and no later, so no register sees the change. The specification and
+  the interface document say nothing of the macros' output during a write,
+  so the testbench has no rule to check there.
+* Top mutant 109, the skid queue's SRAM enable while idle. An extra read
+  changes the macro's output in a cycle after which nothing takes it, since
+  the output register only takes data in the cycle after an issued read.
+* Partition mutant 97, the reset of ``head_held`` in fill port 1 stuck
+  inactive (the sign-off names the reset net by the head clock gate's pin).
+  A beat left at the head then leaves during the reset. The top holds
+  ``rel_valid`` low and the reset has emptied port 0, so the beat wins its
+  bank by the partition's second reset edge, and the partition is in reset
+  for at least three. Its fill report and RGS copy are reset away, and its
+  bank row is written again by the next fill of that group before any
+  release reads it.
+  A head valid that keeps its value through the reset is caught by
+  ``core_reset`` and ``apb_reset``.
+* ``err_no_credit`` following its input through a core reset, which we
+  tried as well while reading mutant 26. The input register is cleared at
+  the link's first reset edge, so the flag can differ from the design's
+  only after the second. ERROR takes its reset from its own register of the
+  same synchronized reset and is still in reset then, and the flag is zero
+  again at the third edge. The synchronizer holds the reset for at least
+  two edges however short the ``rst_n`` pulse, unless ``test_mode``
+  changes. A variant of the testbench (not kept) that sent NO_CREDIT beats
+  at every edge up to 57 resets, with ``rst_n`` falling at 19 phases of the
+  period and held for 1 to 3 edges, found no difference either. A flag that
+  keeps its value through the reset is caught by ``illegal``.
+* A clock gate's reset term while its enable is low (an earlier draw). Only
+  data registers without a reset sit behind the gates (RGS entries, fill
+  buffer entries, lane data), and each is loaded again before it is used.
+  Two-state runs cannot see the term. The four-state check also passes with
+  the term removed, because it judges control outputs only. Lane data then
+  stays unknown until the first transfer, which the interface allows.
 
 Responses from before a core reset
 ----------------------------------
@@ -278,28 +392,6 @@ fails that run with "link 0 sent tag 0x016, requested before the last core
 reset". The block itself cannot tell such a beat from a legal one, so this
 checks the rule at the link, not a function of the block.
 
-Survivors of the latest draw
-----------------------------
-
-The mutant check in CI passed at both levels on the current testbench
-(``make ci``, 1,241 s at the top and 1,263 s at the partition on 3 cores),
-and its draw left these survivors, which still need better tests:
-
-* top: an RGS entry's valid bit not cleared by the core reset
-  (``rgs``, entry 4 of ``u_part0``); a case that leaves cached groups in
-  the store across a core reset and then releases the same tags would show
-  it.
-* top: the window bit of a fill buffer's second entry stuck at "in the
-  window" (``fill_arb``, ``u_part2``).
-* top: ``err_no_credit`` of link 0 not cleared by the core reset
-  (``link_rx``).
-* top: the counter carry into bit 23, the 64x21 model's read enable during
-  a write, the reset of the APB port's own reset synchronizer, and the skid
-  queue's SRAM enable while idle, as in the earlier draw.
-* partition: two cached fills in one cycle moving the RGS pointer by one
-  (``rgs``), the 64x256 model's read enable during a write, and the head
-  entry's reset behind its clock gate (``fill_arb``).
-
 Weaknesses
 ----------
 
@@ -311,7 +403,14 @@ Weaknesses
 * ``fills_per_cycle`` reads 2.0000 in every run at both depths. The skid
   queues absorb every stall at this load, so the figure does not tell one
   design from another.
-* No run sets a counter's upper half (see above).
+* CYCLES is the only counter that passes 65,535, and no counter passes
+  131,071, so the carry into the upper half is exercised once and for one
+  counter only.
+* The carry stretch more than doubles the cycles that the ten runs
+  simulate, and the sign-off's gate-level runs will take longer by about as
+  much.
+* ``test_mode`` stays low in every run. Top mutant 106 differs from the
+  design only when it changes during a reset.
 * The APB clock keeps one phase (1.3 ns after the core clock) and one ratio,
   so the handshake meets only a few phase relations.
 * Three collisions that the interface defines are not forced: an ERROR
@@ -324,4 +423,9 @@ Weaknesses
   because the specification leaves it undefined.
 * The four-state check drives one short traffic pattern and is shown to fail
   for one missing reset only.
-* The partition's mutant and coverage checks draw only from ``u_part0``.
+* At the partition level the sign-off puts each mutant into the
+  ``vlrb_part`` module, which all four instances use, so a fault counts as
+  caught when any one partition shows it.
+* ``tests/cases/bench_faults.py`` runs with ``make bench-faults`` and in
+  ``make signoff``, but not in CI, because it builds the testbench once for
+  each of its 22 faults.

@@ -31,3 +31,11 @@ check-floorplan-fails:
 		fi; \
 	done; \
 	[ $$missed -eq 0 ] || { echo "$$missed fault cases passed the floorplan check"; exit 1; }
+
+# BENCH FAULT CASES
+# Copies of the RTL with one fault each, each of which the named testbench run
+# must catch. It builds the bench once a fault, so it runs in make signoff and
+# not in CI.
+.PHONY: bench-faults
+bench-faults:
+	python3 tests/cases/bench_faults.py --out build/bench_faults

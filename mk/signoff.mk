@@ -3,7 +3,7 @@
 # partition and then on the top, one at a time, and then the project's own
 # checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := xcheck xcheck-fails scan-shift scan-shift-fails flat-timing flat-timing-fails \
+OWN_CHECKS := xcheck xcheck-fails bench-faults scan-shift scan-shift-fails flat-timing flat-timing-fails \
 	clock-skew clock-skew-fails check-floorplan check-floorplan-fails equiv-part equiv-top \
 	top-b0-trial top-b0-trial-fails
 

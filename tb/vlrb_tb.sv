@@ -30,6 +30,7 @@ module vlrb_tb;
   localparam real PCLK_PERIOD = 5.0;
   localparam real APB_DRIVE = 1.0;
   localparam real WATCHDOG_NS = 40000.0;
+  localparam real CARRY_NS = 44500.0;       // 65,600 core cycles, for the apb run alone
 
   // CLOCKS AND RESETS
   real period_ns = 0.676;
@@ -211,7 +212,7 @@ module vlrb_tb;
 
   initial begin
     wait (clocks_on);
-    #(WATCHDOG_NS);
+    #(WATCHDOG_NS + (test == "apb" ? CARRY_NS : 0.0));
     fail("watchdog: the run did not finish");
     $finish;
   end
@@ -911,10 +912,11 @@ module vlrb_tb;
 
   // Twenty groups are cached while the lanes hold the head, then released one at a time.
   // FIFO replacement keeps the newest, so each partition must hit on the last D releases
-  // alone, with D the same in all four and within the legal depths 2 to 16. Partition q
-  // takes group g from link (q + g + parity) mod 2, so that the two passes write every
-  // entry from both ports.
-  task automatic fifo_order(int parity);
+  // alone, with D the same in all four and within the legal depths 2 to 16. In passes 0
+  // and 1 partition q takes group g from link (q + g + pass) mod 2, so that every entry
+  // is written from both ports. Pass 2 sends groups 2k and 2k+1 on links 0 and 1 at the
+  // same edges, so that every partition caches two fills in one cycle.
+  task automatic fifo_order(int pass_number);
     bit [31:0] count [4];
     bit [31:0] value [4];
     bit hit [4][20];
@@ -938,7 +940,7 @@ module vlrb_tb;
       linear = (head + group) % 256;
       load = model.slot_load[linear / 8];
       for (int quarter = 0; quarter < 4; quarter++)
-        queue_beat((quarter + group + parity) % 2, load, 4 * (linear % 8) + quarter, core_edge + 2);
+        queue_beat(pass_number < 2 ? (quarter + group + pass_number) % 2 : group % 2, load, 4 * (linear % 8) + quarter, core_edge + 2);
     end
     wait_sent();
     step(12);
@@ -967,14 +969,14 @@ module vlrb_tb;
         depth[quarter] += hit[quarter][release_index];
       for (int release_index = 0; release_index < 20; release_index++)
         if (hit[quarter][release_index] != (release_index >= 20 - depth[quarter])) begin
-          fail($sformatf("partition %0d, pass %0d: release %0d of 20 %s the store, against FIFO order", quarter, parity,
+          fail($sformatf("partition %0d, pass %0d: release %0d of 20 %s the store, against FIFO order", quarter, pass_number,
                          release_index, hit[quarter][release_index] ? string'("hit") : string'("missed")));
           break;
         end
     end
     if (depth[0] < 2 || depth[0] > 16 || depth[1] != depth[0] || depth[2] != depth[0] || depth[3] != depth[0])
       fail($sformatf("pass %0d: the partitions hit on %0d, %0d, %0d and %0d of 20 held groups, expected one count from 2 to 16",
-                     parity, depth[0], depth[1], depth[2], depth[3]));
+                     pass_number, depth[0], depth[1], depth[2], depth[3]));
     apb_write(CONFIG, WINDOW_RESET);
     queue_rest(core_edge + 2);
     drain();
@@ -1246,6 +1248,8 @@ module vlrb_tb;
     vlrb_load load;
     longint at;
     int target;
+    bit [31:0] start_count [4];
+    bit [31:0] end_count [4];
     int windows [6] = '{12, 31, 2, 1, 0, 12};
 
     // Alternating priority: the loser of a conflict is written a cycle late, so a group that it
@@ -1289,13 +1293,21 @@ module vlrb_tb;
     queue_rest(core_edge + 2);
     drain();
 
-    // Sustained conflicts on one partition
+    // Sustained conflicts on one partition with caching off. Every stalled head has a beat
+    // waiting behind it in the second buffer entry, and none of them may reach the store.
+    apb_write(CONFIG, 0);
+    read_hits(start_count);
     target = model.loads + 6;
     for (int count = 0; count < 6; count++)
       disp_queue.push_back(256);
     wait_dispatched(target);
     queue_hammer(core_edge + 2);
     drain();
+    read_hits(end_count);
+    for (int quarter = 0; quarter < 4; quarter++)
+      if (end_count[quarter] != start_count[quarter])
+        fail($sformatf("RGS_HITS%0d rose by %0d with caching off", quarter, end_count[quarter] - start_count[quarter]));
+    apb_write(CONFIG, WINDOW_RESET);
 
     // Unit stride with link 1 lagging link 0, over several caching windows
     traffic = HALVES;
@@ -1448,6 +1460,30 @@ module vlrb_tb;
     queue_rest(core_edge + 2);
     drain();
     check_counters("no credit");
+
+    // NO_CREDIT beats on link 0 alone
+    core_reset(period_ns * 0.5, 4);
+    for (int index = 0; index < 3; index++)
+      queue_raw(0, {5'd3, 3'd1, 2'd2}, core_edge + 6 + index, 1);
+    step(30);
+    check_errors(5'b01000, "NO_CREDIT beats on link 0");
+    clear_errors(32'h1F);
+
+    // NO_CREDIT beats on both links at every edge until rst_n falls. The reset must clear
+    // the error on its way to ERROR.
+    core_reset(period_ns * 0.5, 4);
+    for (int index = 0; index < 12; index++) begin
+      queue_raw(0, {5'd3, 3'd1, 2'd2}, core_edge + 6 + index, 1);
+      queue_raw(1, {5'd4, 3'd2, 2'd1}, core_edge + 6 + index, 1);
+    end
+    step(12);
+    if (model.error[vlrb_model::NO_CREDIT] == 0)
+      fail("no beat was sent without credit before the reset");
+    core_reset(period_ns * 0.5, 4);
+    wait_credits();
+    step(10);
+    check_errors(0, "NO_CREDIT beats up to a core reset");
+    check_counters("NO_CREDIT beats up to a core reset");
   endtask
 
   task automatic run_apb();
@@ -1594,6 +1630,11 @@ module vlrb_tb;
       apb_expect(CONFIG, count + 3, "back-to-back accesses");
     end
     apb_write(CONFIG, WINDOW_RESET);
+
+    // CYCLES past 65,535, which carries into its upper half
+    clear_counters();
+    step(65600);
+    check_counters("CYCLES carried into its upper half");
   endtask
 
   task automatic run_core_reset();
@@ -1710,6 +1751,35 @@ module vlrb_tb;
     drain();
     check_errors(0, "after resets just before an edge");
     check_counters("core reset, late");
+
+    // A core reset while the store holds twenty cached groups ahead of a held head. The
+    // same slots are loaded again with caching off, so an entry left valid would hit.
+    core_reset(period_ns * 0.3, 4);
+    wait_credits();
+    traffic = BY_HAND;
+    ready_mode = READY_LOW;
+    apb_write(CONFIG, 31);
+    for (int count = 0; count < 3; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(3);
+    for (int group = 0; group < 20; group++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        queue_beat((quarter + group) % 2, model.slot_load[group / 8], 4 * (group % 8) + quarter, core_edge + 2);
+    wait_sent();
+    step(12);
+    core_reset(period_ns * 0.6, 4);
+    wait_credits();
+    apb_write(CONFIG, 0);
+    for (int count = 0; count < 3; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(3);
+    queue_rest(core_edge + 2);
+    drain();
+    for (int quarter = 0; quarter < 4; quarter++)
+      apb_expect(RGS_HITS + 12'(4 * quarter), 0, $sformatf("RGS_HITS%0d, groups cached before a core reset", quarter));
+    apb_write(CONFIG, WINDOW_RESET);
+    check_errors(0, "groups cached before a core reset");
+    check_counters("groups cached before a core reset");
   endtask
 
   task automatic run_apb_reset();
@@ -1761,6 +1831,22 @@ module vlrb_tb;
       fail($sformatf("first access after presetn: pslverr %0d, aborted %0d, CONFIG 0x%08h (7 or 9 expected)", error, aborted, value));
     apb_write(CONFIG, 10);
     apb_expect(CONFIG, 10, "CONFIG written after presetn");
+
+    // presetn falls after the edge that raises apb_pready and before the edge that samples
+    // it. The port gate must take apb_pready low at once.
+    fork
+      apb_access(0, ID, 0, value, error, aborted);
+    join_none
+    wait (apb_pready);
+    #(APB_DRIVE);
+    presetn = 0;
+    wait (!apb_busy);
+    if (!aborted)
+      fail("the read that met presetn with apb_pready high was not cut off");
+    repeat (2) @(posedge pclk);
+    #(APB_DRIVE);
+    presetn = 1;
+    apb_expect(CONFIG, 10, "CONFIG after presetn with apb_pready high");
 
     // Accesses while the core is in reset are refused and change nothing
     @(posedge clk);
@@ -1833,6 +1919,7 @@ module vlrb_tb;
     far_fills();
     fifo_order(0);
     fifo_order(1);
+    fifo_order(2);
     check_errors(0, "mixed");
   endtask
 
