@@ -580,7 +580,7 @@ def routing_top(values, routing, layers):
     tops = []
     for path, number, code in routing:
         for option, span in re.findall(r"-(signal|clock)\s+(\S+)", code):
-            span = re.sub(r"\$(\w+)", lambda match: setting(values, match.group(1)), span)
+            span = re.sub(r"\$(?:::)?(\w+)", lambda match: setting(values, match.group(1)), span)
             parts = span.split("-")
             if len(parts) != 2 or any(part not in layers for part in parts):
                 raise InputError(f"{path}:{number}: cannot read the layer range {span}")

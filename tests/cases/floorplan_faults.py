@@ -157,7 +157,7 @@ case("top_wide_channel", "top", 1, "FAIL channels",
                            lambda match: f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 10000} {match.group(2)} )"))
 case("top_chain_401", "top", 1, "FAIL chains", chains_text=long_chain(top_chains, 401))
 case("top_layer_m8", "top", 1, "FAIL routing_layers",
-     setup_text=replace_once(top_setup, r"-signal M2-M7", "-signal M2-M8"))
+     setup_text=replace_once(top_setup, r"set top_layer M7", "set top_layer M8"))
 
 # WRITE
 if out.exists():
