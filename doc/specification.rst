@@ -707,7 +707,12 @@ registers alone are 8 x 521) take about 281 each in 32 chains.
 
 ``scan_in[159:0]`` and ``scan_out[159:0]`` carry bits 32q+31:32q for
 ``u_partq``'s chains and bits 159:128 for the top's chains. ``scan_out`` is
-tied low in the RTL and stitched by the flow.
+tied low in the RTL and stitched by the flow. Each chain holds one clock's
+flops, and the clock domains take the scan ports from west to east, so the
+APB registers at the west end of the strip make up the top's first chain
+(``scan_in[128]``, ``scan_out[128]``). Those two ports are timed against
+``pclk``, the others against ``clk``, and the flow stops if another domain
+takes that chain.
 
 B0 stepping (ECO)
 -----------------
