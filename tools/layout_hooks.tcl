@@ -16,3 +16,11 @@ proc repair_design_with_case_ports {} {
 proc clock_tree_options {} {
     return {-latency_as_skew}
 }
+
+# Repair on extracted wires in rounds. Each round repairs, routes the changed nets
+# and extracts again, and a round that gains too little is taken back.
+proc repair_in_rounds {rules_file setup_margin hold_margin route_options} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules_file] \
+        -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds \
+        -route_args $route_options
+}
