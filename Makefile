@@ -132,8 +132,8 @@ part-clean:
 # CLOCK TREE, ROUTING AND FINAL STAGES OF BOTH LEVELS
 LAYOUT_LEF_part = $(LEF_FILES)
 LAYOUT_LEF_top = $(TOP_LEF_FILES)
-$(eval $(call route_stages,$(PART),part,PART_ENV,,))
-$(eval $(call route_stages,$(TOP),top,TOP_ENV,$(PART_VIEW_LEF) $(PART_VIEW_SLOW) $(PART_VIEW_FAST),$(PART_DIR)/final.gds))
+$(eval $(call route_stages,$(PART),part,PART_ENV,,,route))
+$(eval $(call route_stages,$(TOP),top,TOP_ENV,$(PART_VIEW_LEF) $(PART_VIEW_SLOW) $(PART_VIEW_FAST),$(PART_DIR)/final.gds,eco))
 
 # HELP
 .PHONY: help

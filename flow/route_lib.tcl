@@ -66,6 +66,10 @@ proc report_corners {stage corners {figures {}}} {
     }
 }
 
+proc read_corner_parasitics {spef corners} {
+    foreach corner $corners { read_spef -corner $corner $spef }
+}
+
 proc clock_is_built {} {
     return [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 }

@@ -1,12 +1,14 @@
 # CLOCK TREE, ROUTING AND FINAL STAGE
 # Both levels run the same stages from their placed database. Each level's own
 # clock tree script lies in flow/LEVEL/, routing and the final stage are shared,
-# and the level's setup gives their settings.
-# $(call route_stages,LEVEL,PREFIX,ENVIRONMENT VARIABLE,EXTRA INPUTS,GDS OF HARDENED BLOCKS)
+# and the level's setup gives their settings. A level with an ECO stage
+# (flow/LEVEL/eco.tcl) repairs its routed database there before the final stage.
+# $(call route_stages,LEVEL,PREFIX,ENVIRONMENT VARIABLE,EXTRA INPUTS,GDS OF HARDENED BLOCKS,STAGE BEFORE FINAL)
 define route_stages
-$(2)_ROUTE_COMMON := flow/lib.tcl flow/route_lib.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) $(4)
+$(2)_ROUTE_COMMON := flow/lib.tcl flow/route_lib.tcl flow/$(1)/setup.tcl tools/layout_hooks.tcl \
+	$(wildcard constraints/$(1).*.sdc) $(4)
 
-.PHONY: $(2)-cts $(2)-route $(2)-final $(2)-gds
+.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds
 $(2)-cts: build/$(1)/cts.odb
 $(2)-route: build/$(1)/route.odb
 $(2)-final: build/$(1)/final.odb build/$(1)/final.gds
@@ -24,11 +26,19 @@ build/$(1)/route.hash: build/$(1)/cts.odb $$($(2)_ROUTE_COMMON) flow/route.tcl F
 build/$(1)/route.odb: build/$(1)/route.hash
 	@$$(call run_layout,flow/route.tcl,build/$(1)/logs/route.log,$$($(3)))
 
-build/$(1)/final.hash: build/$(1)/route.odb $$($(2)_ROUTE_COMMON) flow/final.tcl FORCE
-	@$$(call hash_inputs,$$@,build/$(1)/route.odb $$($(2)_ROUTE_COMMON) flow/final.tcl,)
+$(2)-eco: build/$(1)/eco.odb
+
+build/$(1)/eco.hash: build/$(1)/route.odb $$($(2)_ROUTE_COMMON) flow/$(1)/eco.tcl FORCE
+	@$$(call hash_inputs,$$@,build/$(1)/route.odb $$($(2)_ROUTE_COMMON) flow/$(1)/eco.tcl,$$(DONT_USE))
+
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	@$$(call run_layout,flow/$(1)/eco.tcl,build/$(1)/logs/eco.log,$$($(3)))
+
+build/$(1)/final.hash: build/$(1)/$(6).odb $$($(2)_ROUTE_COMMON) flow/final.tcl FORCE
+	@$$(call hash_inputs,$$@,build/$(1)/$(6).odb $$($(2)_ROUTE_COMMON) flow/final.tcl,$(6))
 
 build/$(1)/final.odb: build/$(1)/final.hash
-	@$$(call run_layout,flow/final.tcl,build/$(1)/logs/final.log,$$($(3)))
+	@$$(call run_layout,flow/final.tcl,build/$(1)/logs/final.log,$$($(3)) FINAL_FROM=$(6))
 
 # GDS: the final DEF with the kit's cell layouts and the hardened blocks merged in
 # by KLayout. The SRAMs have no layout and stay empty cells.

@@ -67,9 +67,11 @@ placed_slack() {
 }
 
 # Routed level: router violations and setup or hold slack after extraction fail
-# unless signoff/pending lists the level's routing or slack.
+# unless signoff/pending lists the level's routing or slack. The violations are
+# those of the last stage that routed, the ECO stage where a level has one.
 routed_clean() {
   local level=$1 route=build/$1/reports/route.txt final=build/$1/reports/final.txt
+  [ -s build/$1/reports/eco.txt ] && route=build/$1/reports/eco.txt
   [ -s "$route" ] && [ -s "$final" ] || { echo "no route or final report for $level"; return 1; }
   local drc setup hold status=0
   drc=$(awk '$1 == "drc_violations" { print $2 }' "$route")
@@ -94,7 +96,7 @@ slvt_share() {
   local level report
   for level in vlrb_part vlrb_top; do
     report=""
-    for stage in place route; do
+    for stage in place route eco; do
       [ -s build/$level/reports/$stage.txt ] && report=build/$level/reports/$stage.txt
     done
     [ -n "$report" ] || { echo "no stage report for $level"; return 1; }

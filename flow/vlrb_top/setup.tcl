@@ -27,6 +27,7 @@ set scan_chain_domains {0 pclk}     ;# the APB chain, timed against pclk
 set setup_margin 0
 set area_per_period 20
 set hold_margin 5                    ;# ps, for flat timing against the partitions' views
+set eco_passes 3                     ;# repair passes on the routed database
 
 # ROUTING
 # Layers with supply straps keep a tenth of their tracks in hand. M3 and M4 carry
