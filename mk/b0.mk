@@ -1,6 +1,6 @@
 # B0 PIN-MOVE TRIAL
 # The trial reads the A0 stage as it stands and never rebuilds it.
-B0_TRIAL_FROM ?= route
+B0_TRIAL_FROM ?= final
 B0_TRIAL_DIR := build/b0_trial
 B0_TRIAL_START ?= build/vlrb_top/$(B0_TRIAL_FROM).odb
 B0_SDC_FUNC := constraints/vlrb_top_b0.func.sdc

@@ -108,8 +108,12 @@ proc worst_slack_of {args} {
 proc trial_figures {name watched route_options} {
     global block reports part3_west part3_east part_south north north_band die_east die_north
 
+    # The router copies the markers that the database already holds into its
+    # report, so those of an earlier route are dropped first.
     set congestion_file $reports/$name.congestion.rpt
     file delete $congestion_file
+    set old_markers [$block findMarkerCategory "Global route"]
+    if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
     tee -variable route_log [list global_route {*}$route_options -congestion_report_file $congestion_file]
     write_guides $::build_dir/$name.guide
     estimate_parasitics -global_routing
