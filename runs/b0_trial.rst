@@ -6,7 +6,7 @@ instead of above ``u_part3``, and the link inputs and lane outputs get
 340 ps outside instead of 270. The trial makes that change on a copy of an
 A0 top stage, routes it globally and times it at the slow corner, so that
 anything the ECO needs from A0 is known before A0 is frozen. It is run by
-``make top-b0-trial`` with ``B0_TRIAL_FROM`` naming the A0 stage (route by
+``make top-b0-trial`` with ``B0_TRIAL_FROM`` naming the A0 stage (final by
 default), and writes only to ``build/b0_trial/``.
 
 Runs A to E were made before the top was routed, on the placed top (ideal
@@ -183,3 +183,163 @@ Left and unchecked
   the frozen A0 wires was not tried.
 * The clock cell and register figures come from the trial's own instance
   lists. B0 sign-off's frozen check is the judge of those.
+
+Runs G1 to G3, with the A0 changes
+----------------------------------
+
+Both changes asked for above were tried in builds of their own, from commit
+e33515d with the changes, G1 and G2 at 4 threads and G3 at 8. They are not
+in the A0 scripts: the route stage stopped on overflow in every run, and the
+trial still failed. What the changes were:
+
+* The floorplan no longer cuts the rows of the B0 area, so the taps and the
+  M1 and M2 rails reach the east edge there (1,521 taps and end caps, 770
+  rails on each layer). A tap under a hard placement blockage fails
+  check_placement ("Placed in rows check failed (1521)"), and sign-off's
+  placement check asks for a clean check_placement. The hard blockages
+  therefore stand between the tap columns, six boxes in all. A column is
+  0.108 um wide, and no logic cell fits there in the rows that have no tap.
+  The floorplan check lets taps stand in the keep-out and still fails on a
+  logic cell there.
+* The region ``lane3_valid`` (x = 656.9 to 668.9 um, in the north channel)
+  takes the two registers of ``g_lane_port[3].u_reset``, the gate that
+  drives ``lane3_valid`` and the two inverters between them. The gate is
+  found as the driver of the port. Grown like the other groups, the region
+  took every port reset synchronizer through their shared tie cell, so it
+  is not grown. Without it the second placement pass pulls these cells
+  back towards the A0 pin (x = 469 um in the main build).
+* The trial now stops unless every row east of ``u_part3`` reaches the east
+  edge, lifts the hard blockages and lays nothing. On the placed A0
+  database of runs A to C it stops with "0 rows reach the east edge and 0
+  stop short of it". It also drops the congestion markers that the
+  database holds before each global route, because the router copied the
+  11 markers of the route stage's repair route into the trial's report, and
+  the area figures counted them.
+
+In G1 the region was kept through both timing-driven placement passes. In
+G2 it was kept through the first, and its cells stayed fixed through the
+second. G3 has the rows, taps and rails alone, without the region, and the
+ECO stage of run I. In all three the route stage stopped at its
+global route, on one overflowing gcell in G1 (M2 at x = 211.5, y = 93 um),
+two in G2 (M2 at x = 469.1, y = 90.6 um and M5 at x = 265.6, y = 43.9 um)
+and two in G3 (M2 at x = 310.1, y = 101.5 um, the gcell row just under
+``u_part1``). All of them lie in the south strip, far from the B0 area,
+where A0 is tight by itself. G2's route, final stage and GDS were then made with a copy
+of the route script, kept outside the repository, in which that stop only
+prints a message. Detailed routing was clean. The main build's figures come
+from its own reports.
+
+===========================  ============  ==========  =============
+Figure (slow corner, ps)     main build    G1          G2
+===========================  ============  ==========  =============
+placement WNS, TNS           +27.0, 0      +12.0, 0    +17.8, 0
+placed instances             57,530        58,887      59,045
+trial global route overflow  not rerun     8           15
+clock tree WNS, TNS          -29.0, -132   -11.4, -15  -5.7, -9
+route global route overflow  0             1, stopped  2, stopped
+route global route WNS, TNS  -63.9, -3234              -74.7, -3237
+route WNS, TNS               -67.0, -4895              -79.4, -12251
+router DRC violations        0                         0
+repair route overflow edges  0                         11
+instances without fillers    75,335                    76,701
+===========================  ============  ==========  =============
+
+The trial global route is ``make top-groute`` on the placed top, and the
+main build's report of it predates its placement. The route stage's global
+route found 0.4% (G1) and 0.6% (G2) less M2 resource than the main build's,
+the rails of the B0 area among it, and no overflow in that area. The worst
+route path is the known crossbar miss, ``u_link1.out_data[137]`` into
+``u_xbar.g_link[1].g_part[0]``, now 12 ps worse than in the main build.
+
+The B0 trial, on G1's clock tree database and on G2's routed top:
+
+==============================  =======  ===========  ===========
+Figure                          F        G1, cts      G2, route
+==============================  =======  ===========  ===========
+A0 ``lane3`` data               +29.7    +163.6       -10.4
+A0 ``lane3_valid``              +71.5    +126.7       -61.7
+moved ``lane3`` data            -71.4    -5.0         -113.5
+moved ``lane3_valid``           -27.5    +0.1         -104.7
+overflow after the move         0        1            0
+A0 buffers of the lane 3 paths  2,582    658          3,294
+taps added                      1,538    0            0
+buffers added                   983      789          993
+cells resized                   2,582    658          3,294
+changed instances               5,103    1,448        4,287
+share of the instances          6.77%    2.24%        5.59%
+==============================  =======  ===========  ===========
+
+From ``build/b0_trial/reports/b0_trial_route.txt`` of G2::
+
+    lane3_buffers_a0 3294
+    b0_area_rows 769
+    b0_area_taps 1521
+    a0_lane3_valid_slack_ps -61.7
+    moved_lane3_data_wns_ps -113.5
+    moved_lane3_valid_slack_ps -104.7
+    changes_cells_resized 3294
+    changes_change_limit exceeded 4287 of 3835
+
+The taps have left the count. On the clock tree database ``lane3_valid``
+meets by 0.1 ps and the data bits miss by 5.0 ps, with 2.24% changed. On
+the routed top the route's hold repair has put six to seven buffers into
+every lane 3 chain (3,294, against 2,582 in run F), and the trial's repair
+resizes every one of them. They are 3,294 of the 4,287 changes. The seven
+buffers of ``lane3_data[102]`` take 254 ps at the slow corner in A0,
+before anything moves.
+
+``lane3_valid`` misses for two reasons. Its gate drives the A0 port
+buffer 60 um west at the A0 pin, and three hold buffers follow there. The
+trial moves only the buffer that drives the port, so the path runs west
+and back before it turns to the east edge. The synchronizer's clock also
+arrives 60 to 100 ps after the clock that the port budget is taken from,
+since it stands at the end of the east clock branch. A copy of the trial
+that moves every buffer of a lane 3 chain next to the new pin gave -59.3
+ps on the data bits, -102.5 ps on ``lane3_valid``, 4 tracks of M6
+overflow in the north band at the partition's east corner and 3,963
+changes (5.17%). That copy is not kept.
+
+What A0 still needs, from these runs:
+
+* The hold buffers of the lane 3 outputs now decide the count. We have not
+  tried holding them out of the trial's repair, nor padding the A0 hold
+  elsewhere.
+* The late clock at the lane 3 synchronizer takes most of the B0 valid
+  budget. A clock cell cannot change in B0, so any cure lies in A0's tree.
+* The route stage stops on one or two overflowing gcells in the south strip
+  in all three runs, though the main build's placement passed. The rows of
+  the B0 area cost 0.4 to 0.6% of M2, and each new placement moves the
+  tightest gcell. The strip needs more room on M2 before these changes
+  can go in.
+
+Not run: hold and the shift mode in the trial, the ECO's detailed route
+and extraction, and a whole sign-off. The scripts of these runs are not
+kept in the project. ``signoff run --only placement`` on
+G2's final DEF passed (4 of 4 items), with the taps in the keep-out.
+``make top-final`` in this build also merged the partition's GDS again,
+since the merge script was newer than the copied GDS.
+
+Run J, on the top after its ECO stage
+-------------------------------------
+
+The A0 scripts are unchanged by runs G1 to G3, so the trial was run again on
+the top's final database after its ECO stage (run I3 in the top's routing
+record), from ``final.odb`` at 4 threads. From
+``build/b0_trial/reports/b0_trial_final.txt``::
+
+    a0_lane3_data_wns_ps 29.7
+    a0_lane3_valid_slack_ps 71.8
+    moved_overflow_Total 0
+    moved_lane3_data_wns_ps -68.8
+    moved_lane3_valid_slack_ps -14.3
+    changes_cells_added_tap 1538
+    changes_cells_added_buffer 973
+    changes_cells_resized 2582
+    changes_change_limit exceeded 5093 of 4027
+
+Against run F, ``lane3_valid`` misses by 14.3 ps instead of 27.5 ps and the
+count is 6.32% instead of 6.77%, from the larger instance count after the
+ECO. The taps of the new rows are still 1,538 of the 5,093 changes. The
+trial's A0 figures away from lane 3 (setup -137.4 ps) are on global-route
+parasitics with the constraints read before the wires, and are not the
+top's own.

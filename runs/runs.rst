@@ -26,4 +26,8 @@ top    detailed route, E   not run    not run   not run    0         4,582    68
 top    detailed route, G   not run    not run   not run    0         3,962    68.4%  212,504 die        top_route
 top    detailed route, H   -67.0      -4,895    +6.9 (FF)  0         0        67.6%  212,504 die        top_route
 top    B0 trial, run F     -71.4      n/a       not run    0         not run  67.6%  212,504 die        b0_trial
+top    ECO stage, run I1   +0.8       0         +6.9 (FF)  n/a       0        67.7%  212,504 die        top_route
+top    ECO stage, run I3   +21.4      0         +15.0 (FF) n/a       0        67.8%  212,504 die        top_route
+top    route, run G3b      not run    not run   not run    1         not run  n/a    212,504 die        top_route
+top    route, runs G1-G3   not run    not run   not run    1 to 2    not run  n/a    212,504 die        b0_trial
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================

@@ -114,10 +114,93 @@ Tried and dropped
   partitions' own: the channels fell to 5.7 um and the strip got shorter.
   Dropped for the 1 um keep-out above.
 
+ECO stage, runs I1 to I3
+------------------------
+
+The route stage repairs once on extracted wires. Its repair priced the
+broadcasts' long nets as out of reach and left them behind chains of BUFx2
+at up to 130 ps a stage, so we added a scripted ECO stage on the routed
+database (``flow/vlrb_top/eco.tcl``). It runs the layout tool's repair in
+rounds: each round repairs, routes the changed nets again and extracts, and a
+round that gains too little is taken back. Passes of these rounds follow
+while setup misses its margin, three at most.
+
+The first run of the sign-off's timing sessions on run H (stopped with the
+rest of that run, see the top's sign-off record) showed three more faults,
+and each got a change:
+
+* Setup -61.7 ps on the broadcasts, as in the flow, but hold -5.9 ps at the
+  fast corner on ``rsp1_data`` into ``u_link1.in_data``, where the flow read
+  +6.9 ps. The port budgets count from the register that ``at_mean_arrival``
+  picks by its clock arrival, and every stage read the constraints before
+  any wire, so the pick was made on unloaded wires. On extracted wires the
+  register chosen (``u_release_ctrl.bitmap[102]``) is clocked at 616 ps
+  against a mean of 556 ps, which took 60 ps from every input and gave it to
+  every output. The ECO and final stages now read the constraints once the
+  extracted wires are in, as the sign-off does, and read the parasitics for
+  each corner.
+* 342 pins over the 320 ps slew limit at the slow corner, most of them on the
+  scan enable's tree. Both modes hold ``scan_en`` and ``test_mode`` by case
+  analysis, so the flow's repair never saw a slew there. The ECO now mends
+  these trees once with the case analysis lifted, and counts what is left
+  (``limit_violations_without_case_analysis``).
+* Flat timing (make flat-timing) read the ports about 16 ps worse than the
+  top alone, since it counts their budgets from the mean arrival over both
+  levels. The ECO keeps 15 ps of setup and hold in hand.
+
+Runs I1 to I3 start from run H's routed database (the same database, rebuilt
+byte for byte), at 8 threads:
+
+=====  ==============================  =========  =========  ========  ==========  ===========
+Run    ECO                             Setup WNS  Hold WNS   Passes    Router DRC  ECO, final
+=====  ==============================  =========  =========  ========  ==========  ===========
+H      none (route stage)              -44.4 ps   +6.9 ps    n/a       0           n/a
+I1     margins 0                       +0.8 ps    +6.9 ps    2         0           12.5 min
+I2     margins 15 ps                   +19.1 ps   +15.0 ps   2         0           10.9 min
+I3     as I2, test port trees first    +21.4 ps   +15.0 ps   2         0           16.7 min
+=====  ==============================  =========  =========  ========  ==========  ===========
+
+Setup is at the slow corner, hold at the fast one, both on extracted wires
+with the constraints read after them (run H's own report read -67.0 ps with
+the budgets picked before the wires). In I3 the first pass went from -48.9
+ps to -84.6 ps, trading the worst slack for the total, and the second
+reached +21.4 ps; a pass after the first must gain to be followed by
+another. Flat timing passed on I2 (+2.4 ps setup, +5.3 ps hold, both at the
+ports). I3 is the top's final database. From
+``build/vlrb_top/reports/eco.txt``::
+
+    slow_setup_wns_ps 21.4
+    fast_hold_wns_ps 15.0
+    slow_clock_spread_ps 85.5
+    antenna_violations 0
+    drc_violations 0
+    limit_violations_without_case_analysis 0
+
+The top has 80,557 instances without fillers, against 75,335 in run H,
+most of the new ones hold buffers on the port paths that the corrected
+budgets tightened. The router's own check (``drt::check_drc``) and the
+wiring check find nothing after the ECO.
+
+Budgets read on the wires in every stage
+----------------------------------------
+
+The clock tree and route stages still read the constraints before the
+wires. In a build of its own (run G3b), the top's tree and route stages
+read them again on each new estimate. The tree stage then met setup within
+3.0 ps (-29.0 ps before), but the route stage's global route overflowed by
+one track on M2 at x = 355.7, y = 92.3 um, in the crossbar band under the
+partitions, and the stage stopped. Every A0 variant of this pass stopped the
+same way on one to two tracks there (see the B0 trial record), so the band
+is at the edge of its M2 capacity.
+
 Open
 ----
 
-The top misses setup by 67 ps on the broadcasts. The next step is in the
-RTL or the floorplan: a register stage on the broadcast to the far
-partitions, or the link output registers nearer the middle of the strip.
-The top's sign-off run and the flat timing are recorded separately.
+* The top's sign-off has not been run on run I3.
+* The clock tree still spreads the top's registers over 86 ps, with the
+  link output registers clocked late and the crossbar registers behind the
+  far clock gates early. A tree that balances these would give the
+  broadcasts back some 90 ps.
+* The clock tree and route stages read the constraints before the wires
+  (run G3b above). The partition's route stage does too; its sign-off slack
+  (+9.6 ps setup, +5.4 ps hold) was measured as the sign-off reads them.
