@@ -29,5 +29,6 @@ top    B0 trial, run F     -71.4      n/a       not run    0         not run  67
 top    ECO stage, run I1   +0.8       0         +6.9 (FF)  n/a       0        67.7%  212,504 die        top_route
 top    ECO stage, run I3   +21.4      0         +15.0 (FF) n/a       0        67.8%  212,504 die        top_route
 top    route, run G3b      not run    not run   not run    1         not run  n/a    212,504 die        top_route
+top    ECO stage, run G3c  +19.4      0         +16.5 (FF) 0         0        67.8%  212,504 die        top_route
 top    route, runs G1-G3   not run    not run   not run    1 to 2    not run  n/a    212,504 die        b0_trial
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================

@@ -193,6 +193,29 @@ partitions, and the stage stopped. Every A0 variant of this pass stopped the
 same way on one to two tracks there (see the B0 trial record), so the band
 is at the edge of its M2 capacity.
 
+Run G3c added one change to G3b: M2 keeps 95% of its tracks in the route's
+global route instead of 90%. It routed globally with no overflow and went
+on to GDS:
+
+===========================  ==============  ===============
+Figure (8 threads)           I3              G3c
+===========================  ==============  ===============
+clock tree setup WNS         -29.0 ps        -3.0 ps
+route setup WNS              -67.0 ps        -12.2 ps
+hold buffers, route stage    10,298          7,735
+final setup WNS, hold WNS    +21.4, +15.0    +19.4, +16.5
+ECO passes                   2               1
+instances without fillers    80,557          77,829
+router DRC, limits           0, 0            0, 0
+flat timing                  pass            pass
+B0 trial, lane3 data, valid  -68.8, -14.3    -62.4, +6.9
+B0 trial changes             6.32%           6.05%
+===========================  ==============  ===============
+
+G3c is the better top, with 2,728 fewer cells, but the top's sign-off was
+already running on I3, so its two changes are not in the scripts of this
+pass. They are the first step of the next.
+
 Open
 ----
 
@@ -201,6 +224,7 @@ Open
   link output registers clocked late and the crossbar registers behind the
   far clock gates early. A tree that balances these would give the
   broadcasts back some 90 ps.
-* The clock tree and route stages read the constraints before the wires
-  (run G3b above). The partition's route stage does too; its sign-off slack
-  (+9.6 ps setup, +5.4 ps hold) was measured as the sign-off reads them.
+* The clock tree and route stages read the constraints before the wires.
+  Run G3c shows the fix and the M2 room that it needs. The partition's
+  route stage reads them before the wires too; its sign-off slack (+9.6 ps
+  setup, +5.4 ps hold) was measured as the sign-off reads them.
