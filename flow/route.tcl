@@ -22,6 +22,7 @@ if {[file exists $congestion_report]} {
     error "route: global route overflows, see $congestion_report"
 }
 estimate_parasitics -global_routing
+constrain_on_wires
 report_corners groute {slow fast}
 
 # ANTENNAS
@@ -43,6 +44,7 @@ write_db $build_dir/route_unrepaired.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/route_unrepaired.spef
 read_spef $build_dir/reports/route_unrepaired.spef
+constrain_on_wires
 report_corners route_unrepaired {slow fast}
 global_route -start_incremental
 # test_mode is constant in the functional mode, so the repair is told to mend
@@ -93,5 +95,6 @@ save_stage route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
+constrain_on_wires
 report_corners route {slow fast} [list antenna_violations $antenna_violations \
     repair_overflow_edges $repair_overflow drc_violations $violations]

@@ -168,10 +168,18 @@ proc hang_on_register_tree {pins root_net buffer_master clock_buffers} {
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints find once the tree is built. Timing is then repaired at both
 # corners, and the stage saved.
+# The port budgets count from a register that the constraints pick by its clock
+# arrival, which moves once wires are estimated or extracted. A level that sets
+# budgets_on_wires has the constraints read again each time.
+proc constrain_on_wires {} {
+    if {[info exists ::budgets_on_wires] && $::budgets_on_wires} { read_constraints $::sdc_func }
+}
+
 proc finish_clock_tree_stage {} {
     set ::clock_tree_built 1
     read_constraints $::sdc_func
     estimate_parasitics -placement
+    constrain_on_wires
     report_corners cts_unrepaired {slow fast}
 
     set_repair_effort $::area_per_period

@@ -343,3 +343,25 @@ ECO. The taps of the new rows are still 1,538 of the 5,093 changes. The
 trial's A0 figures away from lane 3 (setup -137.4 ps) are on global-route
 parasitics with the constraints read before the wires, and are not the
 top's own.
+
+Run K, on the final top of this pass
+------------------------------------
+
+Run G3c (see the top's routing record) reads the port budgets on the wires
+in the clock tree and route stages and leaves M2 5% more tracks. Its route
+stage put 7,735 hold buffers in, against 10,298, and the lane 3 chains kept
+2,489 buffers against 2,582. The trial on its final database, at 4 threads,
+from ``build/b0_trial/reports/b0_trial_final.txt``::
+
+    lane3_buffers_a0 2489
+    moved_lane3_data_wns_ps -62.4
+    moved_lane3_valid_slack_ps 6.9
+    changes_cells_added_tap 1538
+    changes_cells_added_buffer 684
+    changes_cells_resized 2488
+    changes_change_limit exceeded 4711 of 3891
+
+``lane3_valid`` now meets, and the count is 6.05%. Without the 1,538 taps
+of the new rows it would be 3,173, or 4.1%, so the rows, taps and rails of
+the B0 area in A0 are still the change that the count needs, once the
+crossbar band has the M2 room for them.

@@ -165,9 +165,9 @@ with the constraints read after them (run H's own report read -67.0 ps with
 the budgets picked before the wires). In I3 the first pass went from -48.9
 ps to -84.6 ps, trading the worst slack for the total, and the second
 reached +21.4 ps; a pass after the first must gain to be followed by
-another. Flat timing passed on I2 (+2.4 ps setup, +5.3 ps hold, both at the
-ports). I3 is the top's final database. From
-``build/vlrb_top/reports/eco.txt``::
+another. Flat timing passed on I2 and I3 (+2.4 ps setup, +5.3 ps hold, both
+inside the partitions). From
+``build/vlrb_top/reports/eco.txt`` of I3::
 
     slow_setup_wns_ps 21.4
     fast_hold_wns_ps 15.0
@@ -212,19 +212,23 @@ B0 trial, lane3 data, valid  -68.8, -14.3    -62.4, +6.9
 B0 trial changes             6.32%           6.05%
 ===========================  ==============  ===============
 
-G3c is the better top, with 2,728 fewer cells, but the top's sign-off was
-already running on I3, so its two changes are not in the scripts of this
-pass. They are the first step of the next.
+G3c is the better top, with 2,728 fewer cells and the B0 trial closer, so
+its two changes went into the scripts, and G3c is the top's final database
+of this pass. The flat clock check on it: insertion 591.8 ps (slow) and
+410.6 ps (fast), skew 92.6 ps and 80.9 ps. A sign-off run on I3 was stopped
+after 10 minutes for the one on G3c.
 
 Open
 ----
 
-* The top's sign-off has not been run on run I3.
+* The top's sign-off on G3c is recorded in the top's sign-off record.
 * The clock tree still spreads the top's registers over 86 ps, with the
   link output registers clocked late and the crossbar registers behind the
   far clock gates early. A tree that balances these would give the
   broadcasts back some 90 ps.
-* The clock tree and route stages read the constraints before the wires.
-  Run G3c shows the fix and the M2 room that it needs. The partition's
-  route stage reads them before the wires too; its sign-off slack (+9.6 ps
-  setup, +5.4 ps hold) was measured as the sign-off reads them.
+* The partition's route stage still reads the constraints before the
+  wires, since it does not set ``budgets_on_wires``. Its sign-off slack
+  (+9.6 ps setup, +5.4 ps hold) was measured as the sign-off reads them.
+* The crossbar band under the partitions is at the edge of its M2
+  capacity: 5% more tracks took G3b's one-track overflow away, and any new
+  placement there may need more.

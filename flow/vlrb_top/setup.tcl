@@ -28,10 +28,11 @@ set setup_margin 0
 set area_per_period 20
 set hold_margin 5                    ;# ps, for flat timing against the partitions' views
 set eco_passes 3                     ;# repair passes on the routed database
+set budgets_on_wires 1               ;# constraints read again on new parasitics
 
 # ROUTING
 # Layers with supply straps keep a tenth of their tracks in hand. M3 and M4 carry
 # no straps, only the via stacks down to the rails, so they keep all their tracks.
 # A tenth on every layer left 3 tracks over on the horizontal layers in the
 # crossbar band, just under the partitions.
-set route_adjustments {M2 0.10 M3-M4 0.0 M5-M7 0.10}
+set route_adjustments {M2 0.05 M3-M4 0.0 M5-M7 0.10}
