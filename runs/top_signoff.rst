@@ -79,3 +79,58 @@ partition's passing run lists as broken by stock blocks too (V5.M6.AUX.2,
 V4.M5.AUX.2, M4.S.5, M5.S.5, V2.M3.AUX.2). Some lie in rules that it does
 not list: GATE.S.1 (28 in the largest window), V6.M7.AUX.2 (24), M4.W.5 (2)
 and M2.A.1 (1). They were not judged.
+
+Whole run on run G3c
+--------------------
+
+The whole sign-off ran on the top's final database of this pass (run G3c in
+the top's routing record, commit ``c61fb98``) with the partition's passing
+database and GDS (``signoff run signoff/vlrb_top.toml -j 10 --record``).
+A run on run I3 had been stopped after ten minutes for this one.
+
+It ran for 2 h 40 min at 10 jobs and ended in SIGNOFF FAIL, on a miss that
+no pending row listed when it started (``ir``), with ``clocks`` open under
+its row. Every other check passed::
+
+    PASS  drc          3 of 3 items passed, 4632 s
+    PASS  slack        42 of 42 items passed, 4758 s
+    OPEN  clocks       13 of 16 items passed, 7893 s
+            fail port_skew/func/SS/clk: 0.051139 ns (at most 0.0338),
+            g_lane_port[1].u_reset.release_stage$_DFF_PN0_/CLK at 0.5135,
+            mean 0.5647; 2 of 1116 port registers over
+    FAIL  ir           0 of 2 items passed, 8758 s
+            fail drop/VDD: 4.6287 % (at most 1.5), 29.2 mV at
+            u_link0.u_queue.g_bank[0].u_tag.u_macro (220.639, 5.424)
+            fail drop/VSS: 4.2389 % (at most 1.5), 26.7 mV at
+            u_link0.u_queue.g_bank[0].u_tag.u_macro (220.639, 5.424)
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL vlrb_top (not signed off): 27 passed; failed: ir; open:
+    clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==========================================
+Figure                     Value
+=========================  ==========================================
+setup slack, worst corner  +14.8 ps
+hold slack, worst corner   +14.7 ps
+timed endpoints            56,643, 1,244 excepted by 12 exceptions
+static IR drop             4.63% VDD, 4.24% VSS, against 1.5%
+power                      377.1 mW
+wire length                1,324,700 um
+die                        212,500 um2
+=========================  ==========================================
+
+The figures are in ``runs/signoff.csv``. Both misses stand in the pending
+file with their figures:
+
+* ``clocks``: the two port reset synchronizers of lanes 0 and 1 sit on early
+  leaves of the tree, 47 to 51 ps before the mean at every corner, where the
+  limit is 5% of the period. The other 1,114 port registers are within it.
+* ``ir``: the worst drop is at the link 0 skid tag SRAM on the die's south
+  edge. The supplies enter at 64 M7 pin shapes, and the skid macro rows
+  under the strip are far from them. The grid there was not reworked in
+  this pass, and the partition's own drop (1.15%) comes on top.
+
+DRC passed its three items. The deck ran on 442 of the die's 2,208
+windows, and 174,412 markers lie in 15 rules that stock blocks break too,
+which the check does not judge. The levels check found the partition's passing run on
+the same GDS and RTL.

@@ -34,5 +34,6 @@ set budgets_on_wires 1               ;# constraints read again on new parasitics
 # Layers with supply straps keep a tenth of their tracks in hand. M3 and M4 carry
 # no straps, only the via stacks down to the rails, so they keep all their tracks.
 # A tenth on every layer left 3 tracks over on the horizontal layers in the
-# crossbar band, just under the partitions.
+# crossbar band, just under the partitions, and a tenth on M2 left one or two
+# there once the budgets were read on the wires, so M2 keeps a twentieth.
 set route_adjustments {M2 0.05 M3-M4 0.0 M5-M7 0.10}
