@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE
+# The partition's cells and SRAMs at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 31200.0

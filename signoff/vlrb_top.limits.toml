@@ -66,3 +66,10 @@ max = 5.0
 [[goal]]
 figure = "bench_fills_per_cycle"
 min = 1.9
+
+# OUTLINE
+# Four partitions at 62% utilization with channels of at most 12 um, and the
+# south strip, in a rectangle of about 2.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 218000.0
