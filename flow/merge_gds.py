@@ -71,7 +71,11 @@ def main():
     if tops != [args.top]:
         sys.exit(f"merge_gds: top cells {tops}, expected {args.top} alone")
 
-    merged.write(args.out)
+    # Without timestamps a rebuild from the same DEF gives the same bytes.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
     print(f"merge_gds: wrote {args.out} with {merged.cells()} cells, unit {merged.dbu} um")
 
 

@@ -22,7 +22,7 @@ if {[file exists $congestion_report]} {
     error "route: global route overflows, see $congestion_report"
 }
 estimate_parasitics -global_routing
-constrain_on_wires
+constrain_on_wires route
 report_corners groute {slow fast}
 
 # ANTENNAS
@@ -44,7 +44,7 @@ write_db $build_dir/route_unrepaired.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/route_unrepaired.spef
 read_spef $build_dir/reports/route_unrepaired.spef
-constrain_on_wires
+constrain_on_wires route
 report_corners route_unrepaired {slow fast}
 global_route -start_incremental
 # test_mode is constant in the functional mode, so the repair is told to mend
@@ -53,12 +53,13 @@ repair_design_with_case_ports
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Hold repair leaves some outputs whose path is only a flop and its port buffer
-# (RSZ-0064). Each that still misses hold gets a buffer ahead of its port buffer,
-# which costs about 25 ps of setup at the slow corner.
-set hold_buffer BUFx2_ASAP7_75t_R
+# (RSZ-0064). Each that still lies within the hold margin gets a buffer ahead of
+# its port buffer. An SLVT buffer gives the few ps that are missing for about
+# 20 ps of setup at the slow corner, where a regular one took up to 40.
+set hold_buffer BUFx2_ASAP7_75t_SL
 set mended 0
 foreach port [all_outputs] {
-    if {[get_property $port slack_min] >= 0} continue
+    if {[get_property $port slack_min] >= $hold_margin} continue
     if {[get_property $port slack_max] < 30} {
         puts "route: [get_full_name $port] misses hold with no setup slack to spare"
         continue
@@ -95,6 +96,6 @@ save_stage route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
-constrain_on_wires
+constrain_on_wires route
 report_corners route {slow fast} [list antenna_violations $antenna_violations \
     repair_overflow_edges $repair_overflow drc_violations $violations]

@@ -169,17 +169,17 @@ proc hang_on_register_tree {pins root_net buffer_master clock_buffers} {
 # constraints find once the tree is built. Timing is then repaired at both
 # corners, and the stage saved.
 # The port budgets count from a register that the constraints pick by its clock
-# arrival, which moves once wires are estimated or extracted. A level that sets
-# budgets_on_wires has the constraints read again each time.
-proc constrain_on_wires {} {
-    if {[info exists ::budgets_on_wires] && $::budgets_on_wires} { read_constraints $::sdc_func }
+# arrival, which moves once wires are estimated or extracted. The stages that a
+# level lists in budgets_on_wires read the constraints again each time.
+proc constrain_on_wires {stage} {
+    if {[info exists ::budgets_on_wires] && $stage in $::budgets_on_wires} { read_constraints $::sdc_func }
 }
 
 proc finish_clock_tree_stage {} {
     set ::clock_tree_built 1
     read_constraints $::sdc_func
     estimate_parasitics -placement
-    constrain_on_wires
+    constrain_on_wires cts
     report_corners cts_unrepaired {slow fast}
 
     set_repair_effort $::area_per_period

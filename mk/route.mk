@@ -41,12 +41,20 @@ build/$(1)/final.odb: build/$(1)/final.hash
 	@$$(call run_layout,flow/final.tcl,build/$(1)/logs/final.log,$$($(3)) FINAL_FROM=$(6))
 
 # GDS: the final DEF with the kit's cell layouts and the hardened blocks merged in
-# by KLayout. The SRAMs have no layout and stay empty cells.
+# by KLayout. The SRAMs have no layout and stay empty cells. A digest of the GDS
+# is written beside it.
 build/$(1)/final.gds: build/$(1)/final.odb flow/merge_gds.py $(5)
 	@echo 'gds: $$@'
 	@python3 flow/merge_gds.py --def build/$(1)/final.def --top $(1) \
 		--lyt $$(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(LAYOUT_LEF_$(2)) --gds $$(KIT_GDS_FILES) $(if $(5),--blocks $(5)) \
 		--empty 'fakeram7_.*' --out $$@ > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+	@{ echo '# sha256 of the merged GDS, written by make $(2)-gds'; sha256sum $$@; } > $$@.sha256
+
+# The committed digest of each level's GDS, which sign-off's rebuilt check holds
+# against a fresh build. make digests renews it from the build.
+.PHONY: $(2)-digest
+$(2)-digest: build/$(1)/final.gds
+	@mkdir -p runs/digests && cp build/$(1)/final.gds.sha256 runs/digests/$(1).gds.sha256
 endef
 
 KIT_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

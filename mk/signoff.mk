@@ -7,7 +7,7 @@ OWN_CHECKS := xcheck xcheck-fails bench-faults scan-shift scan-shift-fails flat-
 	clock-skew clock-skew-fails check-floorplan check-floorplan-fails equiv-part equiv-top \
 	top-b0-trial top-b0-trial-fails
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks digests
 signoff:
 	$(MAKE) part-final part-views top-final
 	@status=0; \
@@ -17,3 +17,6 @@ signoff:
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# The GDS digests that the rebuilt checks compare, renewed after a layout change.
+digests: part-digest top-digest

@@ -44,3 +44,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+# REBUILT
+# The merged GDS carries no timestamps, so a rebuild from the same commit gives
+# the same bytes and the same digest.
+[[rebuilt]]
+committed = "runs/digests/vlrb_part.gds.sha256"
+built = "build/vlrb_part/final.gds.sha256"

@@ -75,3 +75,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# REBUILT
+# The merged GDS carries no timestamps, so a rebuild from the same commit gives
+# the same bytes and the same digest.
+[[rebuilt]]
+committed = "runs/digests/vlrb_top.gds.sha256"
+built = "build/vlrb_top/final.gds.sha256"

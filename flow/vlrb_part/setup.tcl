@@ -35,6 +35,11 @@ set area_per_period 20
 set hold_margin 5                    ;# ps, since hold inside a block reads a few ps worse in flat timing
 
 # ROUTING
+# The route stage reads the port budgets again on each new set of parasitics. The
+# clock tree stage keeps them as read before the wires, since reading them on
+# placement estimates there moved its repair enough to leave one M6 track of
+# overflow at the pin edge of the west SRAM column.
+set budgets_on_wires {route}
 # The kit's flat cut of 0.25 left 149 tracks of overflow, most at the SRAM pin
 # edges and on M3 in the middle band. M3 has no supply straps and carries most
 # of the band's vertical wiring, so it keeps all its tracks, and the other layers

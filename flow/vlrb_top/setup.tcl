@@ -28,7 +28,7 @@ set setup_margin 0
 set area_per_period 20
 set hold_margin 5                    ;# ps, for flat timing against the partitions' views
 set eco_passes 3                     ;# repair passes on the routed database
-set budgets_on_wires 1               ;# constraints read again on new parasitics
+set budgets_on_wires {cts route}    ;# stages that read the constraints again on new parasitics
 
 # ROUTING
 # Layers with supply straps keep a tenth of their tracks in hand. M3 and M4 carry
