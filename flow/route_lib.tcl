@@ -164,6 +164,62 @@ proc hang_on_register_tree {pins root_net buffer_master clock_buffers} {
     }
 }
 
+# PORT REGISTERS
+# Registers on port paths must be clocked within 5% of the period of the mean
+# arrival. The tree and the routes put a few of them on early leaves (the lane
+# port reset synchronizers came 51 ps early after routing), so each one that is
+# early by more than the window gets a buffer of its own on its clock pin, and a
+# caller repeats this a round at a time. Late ones are only counted. Returns the
+# number of buffers added.
+proc port_register_pins {} {
+    set clock_pin_of_cell {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        dict set clock_pin_of_cell [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set found {}
+    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        set cell [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+        if {[dict exists $clock_pin_of_cell $cell]} {
+            set pin [dict get $clock_pin_of_cell $cell]
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max \
+                     -group_path_count 1000000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+        set start [get_property $end startpoint]
+        set cell [get_full_name [get_cells -of_objects $start]]
+        if {[dict exists $clock_pin_of_cell $cell]} {
+            set pin [dict get $clock_pin_of_cell $cell]
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    return $found
+}
+
+proc balance_port_registers {corner window buffer_cell round} {
+    set pins [port_register_pins]
+    set arrivals [clock_arrivals $corner]
+    lassign [arrival_summary $arrivals] count mean
+    set early {}
+    set late 0
+    dict for {name pin} $pins {
+        if {![dict exists $arrivals $name]} continue
+        set offset [expr {[dict get $arrivals $name] - $mean}]
+        if {$offset < -$window} { lappend early $name }
+        if {$offset > $window} { incr late }
+    }
+    puts [format "route_lib: round %d, %d registers on port paths, mean %.1f ps, %d early and %d late by over %.0f ps" \
+        $round [dict size $pins] $mean [llength $early] $late $window]
+    foreach name $early {
+        set pin [dict get $pins $name]
+        set label port_clock_[regsub -all {[^A-Za-z0-9]+} [get_full_name [get_cells -of_objects $pin]] _]_$round
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $label -net_name $label
+        [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    }
+    return [llength $early]
+}
+
 # CLOCK TREE STAGE
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints find once the tree is built. Timing is then repaired at both

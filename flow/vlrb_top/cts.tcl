@@ -134,5 +134,15 @@ clock_tree_synthesis -clk_nets $tap_nets -max_skew 40 {*}$tree_options
 hang_on_register_tree $sram_clock_pins clk BUFx12f_ASAP7_75t_SL $clock_buffers
 detailed_placement
 
+# PORT REGISTERS
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+for {set round 1} {$round <= 4} {incr round} {
+    if {![balance_port_registers slow $port_window $port_buffer $round]} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # TIMING AFTER THE TREE, REPAIR
 finish_clock_tree_stage

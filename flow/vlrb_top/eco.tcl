@@ -37,6 +37,21 @@ detailed_route {*}$route_options
 filler_placement $fillers
 global_connect
 
+# PORT REGISTERS ON THE WIRES
+# The tree balances port registers on estimated wires, and routing moved a few
+# of them by up to 30 ps, so they are balanced again on the extracted wires.
+extract_and_constrain $rules
+remove_fillers
+global_route -start_incremental
+for {set round 1} {$round <= 4} {incr round} {
+    if {![balance_port_registers slow $port_window $port_buffer $round]} break
+}
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_options
+filler_placement $fillers
+global_connect
+
 # REPAIR IN ROUNDS
 # The route stage's single repair leaves the link broadcasts to the far
 # partitions behind chains of small buffers. Rounds on the routed database, each

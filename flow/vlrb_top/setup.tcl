@@ -23,6 +23,10 @@ set scan_in_ports [bus_bits scan_in $own_scan_first $own_scan_last]
 set scan_out_ports [bus_bits scan_out $own_scan_first $own_scan_last]
 set scan_chain_domains {0 pclk}     ;# the APB chain, timed against pclk
 
+# CLOCK TREE
+set port_window 12.0                 ;# ps either side of the mean for port registers
+set port_buffer BUFx2_ASAP7_75t_SL   ;# delay on an early port register's clock pin
+
 # REPAIR
 set setup_margin 0
 set area_per_period 20
