@@ -31,4 +31,7 @@ top    ECO stage, run I3   +21.4      0         +15.0 (FF) n/a       0        67
 top    route, run G3b      not run    not run   not run    1         not run  n/a    212,504 die        top_route
 top    ECO stage, run G3c  +19.4      0         +16.5 (FF) 0         0        67.8%  212,504 die        top_route
 top    route, runs G1-G3   not run    not run   not run    1 to 2    not run  n/a    212,504 die        b0_trial
+top    groute, west        -3.7       -3.7      not run    115,916   not run  65.6%  216,690 die        top_outline
+top    groute, north       +19.5      0         not run    3,582     not run  65.5%  216,690 die        top_outline
+top    groute, north_tall  +4.8       0         not run    1,723     not run  65.3%  217,463 die        top_outline
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================
