@@ -44,20 +44,21 @@ LAYOUT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' LEF_FILES='$(LEF_FILES)' LIB_SLOW='$
 
 # INPUT HASHES
 # A stage's hash file is rewritten only when the content of its inputs or settings
-# changes, so a stage reruns on a real change and not on a new date.
+# changes, so a stage reruns on a real change and not on a new date. The scratch
+# file carries the shell's process number, since CI runs makes side by side.
 # $(call hash_inputs,HASH,FILES,SETTINGS)
-hash_inputs = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
-	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+hash_inputs = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 
 # PICTURES
-# $(call draw_picture,BUILD,LEF_FILES,PNG,WIDTH) draws BUILD/place.def at WIDTH
-# pixels. A large die comes out wider, so the drawing is scaled down to WIDTH, and
-# its colours are reduced to keep the file small.
+# $(call draw_picture,BUILD,LEF_FILES,PNG,WIDTH,STAGE) draws BUILD/STAGE.def at
+# WIDTH pixels. A large die comes out wider, so the drawing is scaled down to
+# WIDTH, and its colours are reduced to keep the file small.
 draw_picture = echo 'picture: $(3)'; mkdir -p $(dir $(3)) $(1)/logs && \
-	QT_QPA_PLATFORM=offscreen LEF_FILES='$(2)' PICTURE_DEF=$(1)/place.def PICTURE_PNG=$(1)/place_full.png \
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(2)' PICTURE_DEF=$(1)/$(5).def PICTURE_PNG=$(1)/$(5)_full.png \
 	PICTURE_WIDTH=$(4) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	> $(1)/logs/picture.log 2>&1 || { tail -n 20 $(1)/logs/picture.log; exit 1; }; \
-	convert $(1)/place_full.png -resize '$(4)x>' -colors 32 -strip $(3)
+	> $(1)/logs/picture_$(5).log 2>&1 || { tail -n 20 $(1)/logs/picture_$(5).log; exit 1; }; \
+	convert $(1)/$(5)_full.png -resize '$(4)x>' -colors 32 -strip $(3)
 
 .PHONY: FORCE
 FORCE:
@@ -79,7 +80,7 @@ part-synth: $(PART_DIR)/synth.v
 part-floorplan: $(PART_DIR)/floorplan.odb
 part-place: $(PART_DIR)/place.odb
 part-views: $(PART_DIR)/views/$(PART).lef
-part-picture: doc/images/$(PART)_placed.png
+part-picture: doc/images/$(PART)_placed.png doc/images/$(PART)_routed.png
 
 # Synthesis
 $(PART_DIR)/synth.hash: $(PART_RTL) $(PART_SDC_ALL) tools/synth.tcl FORCE
@@ -118,9 +119,12 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/views.hash
 	@$(foreach corner,slow typical fast,$(call run_layout,flow/$(PART)/views.tcl,$(PART_DIR)/logs/views_$(corner).log, \
 		$(PART_ENV) VIEWS_FROM=$(PART_VIEWS_FROM) VIEW_CORNER=$(corner));)
 
-# Picture of the placed partition, drawn by OpenROAD from the DEF
+# Pictures of the placed and the routed partition, drawn by OpenROAD from the DEF
 doc/images/$(PART)_placed.png: $(PART_DIR)/place.odb flow/picture.tcl
-	@$(call draw_picture,$(PART_DIR),$(LEF_FILES),$@,700)
+	@$(call draw_picture,$(PART_DIR),$(LEF_FILES),$@,700,place)
+
+doc/images/$(PART)_routed.png: $(PART_DIR)/final.odb flow/picture.tcl
+	@$(call draw_picture,$(PART_DIR),$(LEF_FILES),$@,700,final)
 
 # Early sign-off on the placed DEF
 part-early: $(PART_DIR)/place.odb

@@ -31,7 +31,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-views: $(TOP_DIR)/views/$(TOP).lef
-top-picture: doc/images/$(TOP)_placed.png
+top-picture: doc/images/$(TOP)_placed.png doc/images/$(TOP)_routed.png
 
 # Synthesis, partitions as black boxes. The reset synchronizers need the flop
 # with an asynchronous clear, which the partition never uses.
@@ -54,7 +54,7 @@ $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_FLOORPLAN_IN) FORCE
 	@$(call hash_inputs,$@,$(TOP_DIR)/synth.v $(TOP_FLOORPLAN_IN),$(TOP_LEF_FILES))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
-	$(call run_layout,flow/$(TOP)/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log,$(TOP_ENV))
+	@$(call run_layout,flow/$(TOP)/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log,$(TOP_ENV))
 
 # Placement, scan stitching and timing repair at the slow corner
 TOP_PLACE_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/place.tcl flow/scan_stitch.tcl $(TOP_SDC_ALL)
@@ -62,7 +62,7 @@ $(TOP_DIR)/place.hash: $(TOP_DIR)/floorplan.odb $(TOP_PLACE_IN) FORCE
 	@$(call hash_inputs,$@,$(TOP_DIR)/floorplan.odb $(TOP_PLACE_IN),)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
-	$(call run_layout,flow/$(TOP)/place.tcl,$(TOP_DIR)/logs/place.log,$(TOP_ENV))
+	@$(call run_layout,flow/$(TOP)/place.tcl,$(TOP_DIR)/logs/place.log,$(TOP_ENV))
 
 # Trial global route of the placed floorplan, with the overflow over the skid macro rows
 TOP_GROUTE_IN := flow/lib.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/groute.tcl
@@ -70,11 +70,22 @@ $(TOP_DIR)/groute.hash: $(TOP_DIR)/place.odb $(TOP_GROUTE_IN) FORCE
 	@$(call hash_inputs,$@,$(TOP_DIR)/place.odb $(TOP_GROUTE_IN),)
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.hash
-	$(call run_layout,flow/$(TOP)/groute.tcl,$(TOP_DIR)/logs/groute.log,$(TOP_ENV))
+	@$(call run_layout,flow/$(TOP)/groute.tcl,$(TOP_DIR)/logs/groute.log,$(TOP_ENV))
 
-# Picture of the placed top, drawn by OpenROAD from the DEF
+# Pictures of the placed and the routed top, drawn by OpenROAD from the DEF
 doc/images/$(TOP)_placed.png: $(TOP_DIR)/place.odb flow/picture.tcl
-	@$(call draw_picture,$(TOP_DIR),$(TOP_LEF_FILES),$@,900)
+	@$(call draw_picture,$(TOP_DIR),$(TOP_LEF_FILES),$@,900,place)
+
+doc/images/$(TOP)_routed.png: $(TOP_DIR)/final.odb flow/picture.tcl
+	@$(call draw_picture,$(TOP_DIR),$(TOP_LEF_FILES),$@,900,final)
+
+# The trial route's overflow drawn over the placed cells and macros
+.PHONY: top-congestion-map
+top-congestion-map: $(TOP_DIR)/congestion.png
+
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/groute.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --def $(TOP_DIR)/place.def --lef $(TOP_LEF_FILES) \
+		--report $(TOP_DIR)/reports/groute_congestion.rpt --png $@
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_DIR)/place.odb
