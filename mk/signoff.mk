@@ -20,3 +20,12 @@ own-checks: $(OWN_CHECKS)
 
 # The GDS digests that the rebuilt checks compare, renewed after a layout change.
 digests: part-digest top-digest
+
+# IR MAP
+# The worst static drop on VDD in each 2.5 um bin of the top, from its last
+# sign-off run, on a scale up to the level's limit of 1.5%.
+.PHONY: top-ir-map
+top-ir-map:
+	@python3 flow/ir_map.py --voltages build/signoff/vlrb_top/ir/VDD.voltage.csv --supply 0.63 \
+		--scale 1.5 --bin 2.5 --out build/vlrb_top/ir_vdd.ppm
+	@convert build/vlrb_top/ir_vdd.ppm -scale 300% -colors 64 -strip doc/images/vlrb_top_ir_vdd.png
