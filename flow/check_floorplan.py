@@ -75,12 +75,14 @@ def read_lefs(paths):
             elif token == "MACRO":
                 name = stream[index + 1]
                 end = index + 2
-                macro = {"size": None, "pins": defaultdict(list)}
+                macro = {"size": None, "class": "", "pins": defaultdict(list)}
                 pin = None
                 layer = None
                 while not (stream[end] == "END" and stream[end + 1] == name):
                     word = stream[end]
-                    if word == "SIZE":
+                    if word == "CLASS" and pin is None and layer is None:
+                        macro["class"] = " ".join(stream[end + 1:end + 3]).rstrip(";").strip()
+                    elif word == "SIZE":
                         macro["size"] = (float(stream[end + 1]), float(stream[end + 3].rstrip(";")))
                     elif word == "PIN":
                         pin = stream[end + 1]
@@ -763,12 +765,17 @@ def check_top(report, design, values, routing, chains_path):
     lane_east = max(box[2] for box in lane_pins)
     keep = [(boxes[3][2], boxes[3][1], die[2], die[3]),
             (lane_east + round(KEEP_OUT_MARGIN * design.units), boxes[3][3], die[2], die[3])]
+    # The rows there keep their taps, which B0 would otherwise have to add.
     pins = [name for name in signal_pins(design) if any(overlaps(design.pin_box(name), box) for box in keep)]
-    cells = [name for name, entry in design.components.items()
-             if entry["master"] != "vlrb_part" and entry["at"] is not None
-             and any(overlaps(design.component_box(name), box) for box in keep)]
+    inside = [name for name, entry in design.components.items()
+              if entry["master"] != "vlrb_part" and entry["at"] is not None
+              and any(overlaps(design.component_box(name), box) for box in keep)]
+    taps = [name for name in inside if design.lef["macros"].get(design.components[name]["master"], {})
+            .get("class", "").startswith("CORE WELLTAP")]
+    cells = [name for name in inside if name not in taps]
     report.expect("keep_out", not pins and not cells,
                   f"upper east edge and north channel east of x = {design.microns(keep[1][0]):.2f} um are free"
+                  f" but for {len(taps)} taps"
                   if not pins and not cells else
                   f"{len(pins)} pins ({' '.join(pins[:4])}) and {len(cells)} cells ({' '.join(cells[:4])}) in the keep-out")
 

@@ -42,7 +42,6 @@ set part3_east [microns [$part3 xMax]]
 set part_south [microns [$part3 yMin]]
 set north [microns [$part3 yMax]]
 set north_band 10.0                  ;# M6 left to the top along each partition's north edge
-set row_halo 2.0                     ;# rows kept off the partitions, as in the floorplan
 
 # CLOCK NETWORK
 # Cells reached from the clock ports through buffers, inverters and clock gates.
@@ -251,57 +250,38 @@ trial_figures b0_trial_${stage}_a0 $lane_nets {-allow_congestion -verbose}
 global_route -start_incremental
 
 # OPEN THE B0 AREA
-# A0 keeps the upper east edge and the east end of the north channel free of
-# rows and cells. The trial lifts the placement blockages there and lays rows
-# with a tap at each end, as the floorplan's taps end every row. The supply
-# rails of these rows are not drawn, so the area routes with a little more M1
-# and M2 than it will have.
+# A0 has whole rows with their taps and rails in the upper east edge and the
+# east end of the north channel, and hard placement blockages between the tap
+# columns there. The trial lifts those blockages and adds no row or tap. It
+# stops on an A0 stage whose rows there stop short of the east edge.
+set area_west [$die xMax]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] || [$box xMax] != [$die xMax] || [$box yMin] < [$part3 yMin]} continue
+    if {[$blockage isSoft] || ([$box xMin] < [$part3 xMax] && [$box yMin] < [$part3 yMax])} continue
+    set area_west [expr {min($area_west, [$box xMin])}]
     odb::dbBlockage_destroy $blockage
 }
 
-# Rows that A0 already has there are kept, and new ones start where they end.
-set row_orient {}
-set row_end {}
-set site ""
-set lane_east 0
+set row_height 0
+set reaching 0
+set short 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set row_orient [$box yMin] [$row getOrient]
-    if {![dict exists $row_end [$box yMin]] || [dict get $row_end [$box yMin]] < [$box xMax]} {
-        dict set row_end [$box yMin] [$box xMax]
-    }
-    set site [$row getSite]
-    if {[$box yMin] >= [dbu [expr {$north + $row_halo}]] && [$box xMax] < [$die xMax]} {
-        set lane_east [expr {max($lane_east, [$box xMax])}]
-    }
+    set row_height [[$row getSite] getHeight]
+    if {[$box yMin] < [$part3 yMin] || [$box xMax] <= [$part3 xMax]} continue
+    if {[$box xMax] == [$die xMax]} { incr reaching } else { incr short }
 }
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set channel_west [expr {int(ceil(double([dbu [expr {$part3_east + $row_halo}]]) / $site_width)) * $site_width}]
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set new_rows 0
-set new_taps 0
-for {set y [$part3 yMin]} {$y + $row_height <= [$die yMax]} {incr y $row_height} {
-    if {![dict exists $row_orient $y]} { error "b0_trial: no A0 row at y [microns $y] um to take the orientation from" }
-    set west [expr {$y >= [dbu [expr {$north + $row_halo}]] && $lane_east > 0 ? $lane_east : $channel_west}]
-    if {[dict get $row_end $y] > $west} { set west [dict get $row_end $y] }
-    set sites [expr {([$die xMax] - $west) / $site_width}]
-    if {$sites < 4} continue
-    set orient [dict get $row_orient $y]
-    odb::dbRow_create $block B0_ROW_$new_rows $site $west $y $orient HORIZONTAL $sites $site_width
-    foreach x [list $west [expr {$west + ($sites * $site_width) - [$tap_master getWidth]}]] {
-        set tap [odb::dbInst_create $block $tap_master B0_TAP_$new_taps]
-        $tap setOrient $orient
-        $tap setLocation $x $y
-        $tap setPlacementStatus FIRM
-        incr new_taps
-    }
-    incr new_rows
+set area_rows [expr {([$die yMax] - [$part3 yMin]) / $row_height}]
+if {$reaching != $area_rows || $short > 0} {
+    error "b0_trial: $reaching rows reach the east edge and $short stop short of it, of $area_rows in the B0 area"
 }
-puts "b0_trial: $new_rows rows and $new_taps taps in the B0 area"
+set area_taps 0
+foreach inst [insts_of_master TAPCELL*] {
+    lassign [$inst getLocation] x y
+    if {$y < [$part3 yMin]} continue
+    if {$x >= [$part3 xMax] || ($y >= [$part3 yMax] && $x >= $area_west)} { incr area_taps }
+}
+puts "b0_trial: $reaching rows and $area_taps taps in the B0 area"
 
 # PIN MOVE
 # Seen from the north the bus turns clockwise onto the east edge, so the
@@ -409,8 +389,8 @@ puts $summary [format "pins %s y %.3f to %.3f um, pitch %.3f um, track %.3f um" 
     [lindex $pin_places 0] [lindex $pin_places end] $pin_pitch $track_pitch]
 puts $summary "pins_room [expr {$edge_tracks / 2}] at two tracks a pin"
 puts $summary "fillers_removed $fillers"
-puts $summary "b0_rows $new_rows"
-puts $summary "b0_taps $new_taps"
+puts $summary "b0_area_rows $reaching"
+puts $summary "b0_area_taps $area_taps"
 foreach {label name} [list a0 b0_trial_${stage}_a0 moved b0_trial_${stage}_moved changes b0_trial_${stage}_changes] {
     set channel [open $reports/$name.txt]
     foreach line [split [string trimright [read $channel]] \n] { puts $summary "${label}_$line" }

@@ -113,7 +113,7 @@ for {set link 0} {$link < 2} {incr link} {
 
 # KEEP-OUT FOR B0
 # The upper east edge and the east end of the north channel stay free of pins
-# and cells, for the B0 lane bus of u_part3. The east end starts past the
+# and logic cells, for the B0 lane bus of u_part3. The east end starts past the
 # partition's own lane pins.
 set lane3_east 0.0
 foreach iterm [[$block findInst u_part3] getITerms] {
@@ -124,43 +124,6 @@ set keep_west [expr {$lane3_east + 2.0}]
 set keep_free [list \
     [list $part3_east $part_south $die_width $die_height] \
     [list $keep_west $north $die_width $die_height]]
-
-# Rows are cut back from these areas too, so that no tap or endcap lands there.
-proc cut_rows {box} {
-    lassign $box x0 y0 x1 y1
-    set x0 [dbu $x0]
-    set y0 [dbu $y0]
-    set x1 [dbu $x1]
-    set y1 [dbu $y1]
-    foreach row [[db_block] getRows] {
-        set bounds [$row getBBox]
-        if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1} continue
-        if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} continue
-        set name [$row getName]
-        set site [$row getSite]
-        set orient [$row getOrient]
-        set spacing [$row getSpacing]
-        lassign [$row getOrigin] origin_x origin_y
-        set row_east [$bounds xMax]
-        odb::dbRow_destroy $row
-        set west_sites [expr {($x0 - $origin_x) / $spacing}]
-        if {$west_sites > 0} {
-            odb::dbRow_create [db_block] ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
-                $west_sites $spacing
-        }
-        set east_start [expr {$origin_x + (($x1 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
-        set east_sites [expr {($row_east - $east_start) / $spacing}]
-        if {$east_sites > 0} {
-            odb::dbRow_create [db_block] ${name}_east $site $east_start $origin_y $orient HORIZONTAL \
-                $east_sites $spacing
-        }
-    }
-}
-
-foreach box $keep_free {
-    create_blockage -region $box
-    cut_rows $box
-}
 
 # CHANNELS
 # The channels between and beside the partitions carry routing and port or
@@ -178,6 +141,52 @@ foreach box $skid_pin_channels { create_blockage -soft -region $box }
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
+
+# The rows of the keep-out stay whole, with their taps and rails, so that B0
+# needs only buffers there. Hard blockages fill the keep-out between the tap
+# columns, because a tap under a hard blockage fails the placement check. A
+# column is two sites wide, too narrow for any logic cell in the rows without a
+# tap.
+proc tap_columns {box} {
+    lassign $box x0 y0 x1 y1
+    set spans {}
+    foreach inst [insts_of_master TAPCELL*] {
+        set bounds [$inst getBBox]
+        if {[$bounds yMax] <= [dbu $y0] || [$bounds yMin] >= [dbu $y1]} continue
+        if {[$bounds xMax] <= [dbu $x0] || [$bounds xMin] >= [dbu $x1]} continue
+        lappend spans [list [microns [$bounds xMin]] [microns [$bounds xMax]]]
+    }
+    set merged {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged $span
+        }
+    }
+    return $merged
+}
+
+set keep_taps 0
+foreach box $keep_free {
+    lassign $box x0 y0 x1 y1
+    set west $x0
+    foreach column [tap_columns $box] {
+        lassign $column low high
+        if {$low > $west} { create_blockage -region [list $west $y0 $low $y1] }
+        set west [expr {max($west, $high)}]
+    }
+    if {$west < $x1} { create_blockage -region [list $west $y0 $x1 $y1] }
+}
+foreach inst [insts_of_master TAPCELL*] {
+    lassign [$inst getLocation] x y
+    foreach box $keep_free {
+        lassign $box x0 y0 x1 y1
+        if {$x >= [dbu $x0] && $y >= [dbu $y0]} { incr keep_taps; break }
+    }
+}
+puts "floorplan: $keep_taps taps in the B0 keep-out"
 
 # POWER
 source flow/vlrb_top/pdn.tcl
