@@ -404,6 +404,37 @@ guide_region control [list [list [dict get $skid_rows 0 east] 0 [dict get $skid_
 guide_region apb [list [list 0 0 [expr {$part0_west + 40}] $xbar_floor]] {u_apb_regs.* u_apb_reset.*}
 
 grow_groups 12 24
+
+# Lane 3's reset synchronizer and its gate on lane3_valid stand at the east end
+# of the north channel, where the B0 pin of lane3_valid is near. The region is
+# made after the others have grown and is not grown itself, since through the
+# tie cell that every port synchronizer shares it would take them all.
+set valid_gate [[[$block findBTerm lane3_valid] getNet] getFirstOutput]
+if {$valid_gate eq "NULL"} { error "floorplan: lane3_valid has no driver" }
+set valid_gate [$valid_gate getInst]
+set sync_members [list $valid_gate]
+foreach inst [$block getInsts] {
+    if {[string match {g_lane_port?3?.u_reset.*} [string map {\\ {}} [$inst getName]]]} { lappend sync_members $inst }
+}
+foreach inst [lrange $sync_members 1 end] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set next [$load getInst]
+            if {[string match INV* [[$next getMaster] getName]] && $next ni $sync_members} { lappend sync_members $next }
+        }
+    }
+}
+if {[llength $sync_members] != 5} { error "floorplan: lane 3's synchronizer and gate are [llength $sync_members] cells, not 5" }
+set sync_east [expr {$keep_west - 4.0}]
+set region [odb::dbRegion_create $block lane3_valid]
+$region setRegionType SUGGESTED
+odb::dbBox_create $region [dbu [expr {$sync_east - 12.0}]] [dbu [expr {$north + 2.0}]] [dbu $sync_east] [dbu $die_height]
+set group [odb::dbGroup_create $region lane3_valid]
+foreach inst $sync_members {
+    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+    $group addInst $inst
+}
 foreach group [$block getGroups] {
     set area 0.0
     foreach inst [$group getInsts] {

@@ -15,7 +15,9 @@ source flow/scan_stitch.tcl
 # Timing-driven placement runs twice. The first keeps every group in its region
 # and changes no cell, because a new buffer joins the group of its driver and is
 # held in its box however far its loads are. The second runs from that placement
-# with only the crossbar slices held, whose new buffers drive fill pins close by.
+# with only the crossbar slices and lane 3's synchronizer held. The slices' new
+# buffers drive fill pins close by, and without its region the synchronizer is
+# drawn back towards the A0 pin of lane3_valid.
 proc drop_group {group} {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
@@ -25,7 +27,7 @@ proc drop_group {group} {
 global_placement -timing_driven -routability_driven -density 0.45 -incremental \
     -keep_resize_below_overflow 0
 foreach group [[db_block] getGroups] {
-    if {![string match xbar* [$group getName]]} { drop_group $group }
+    if {![string match xbar* [$group getName]] && [$group getName] ne "lane3_valid"} { drop_group $group }
 }
 global_placement -timing_driven -routability_driven -density 0.45 -incremental
 foreach group [[db_block] getGroups] { drop_group $group }
