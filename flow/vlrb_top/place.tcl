@@ -24,6 +24,31 @@ proc drop_group {group} {
     odb::dbRegion_destroy $region
 }
 
+# CROSSBAR BAND
+# The band of crossbar slices under the partitions carries every link broadcast
+# across the strip, and global routing overflows on M2 there first.
+set band_west 1e9
+set band_south 1e9
+set band_east 0
+set band_north 0
+foreach group [[db_block] getGroups] {
+    if {![string match xbar* [$group getName]]} continue
+    foreach box [[$group getRegion] getBoundaries] {
+        set band_west [expr {min($band_west, [$box xMin])}]
+        set band_south [expr {min($band_south, [$box yMin])}]
+        set band_east [expr {max($band_east, [$box xMax])}]
+        set band_north [expr {max($band_north, [$box yMax])}]
+    }
+}
+
+# The band's scan flops take M2 tracks with their M2 pins and obstructions: a
+# gcell under one flop keeps about 10 of 15 M2 tracks, under two about 6. The
+# band's density is therefore held to 30% while the timing-driven passes place
+# the flops, so that they do not pile up under the fill pins. The limit is
+# lifted again before legalization, since the band's taps cannot lie under it.
+set band_limit [create_blockage -max_density 30 -region [list [microns $band_west] [microns $band_south] \
+    [microns $band_east] [microns $band_north]]]
+
 global_placement -timing_driven -routability_driven -density 0.45 -incremental \
     -keep_resize_below_overflow 0
 foreach group [[db_block] getGroups] {
@@ -31,6 +56,7 @@ foreach group [[db_block] getGroups] {
 }
 global_placement -timing_driven -routability_driven -density 0.45 -incremental
 foreach group [[db_block] getGroups] { drop_group $group }
+odb::dbBlockage_destroy $band_limit
 
 # PORT BUFFERS
 # Each port gets a buffer of its own, placed next to its pin. The scan enable and
