@@ -41,6 +41,31 @@ foreach group [[db_block] getGroups] {
     }
 }
 
+# Each M5 strap drops a via stack to every rail, and their M3 and M4 pads take
+# M4 tracks at the strap's gcells, so that horizontal wires in the band turn to
+# M2 there. Cells are kept out from under the straps in the band, flops and
+# their M2 pins above all, except where a tap column stands, which a hard
+# blockage may not cover. These blockages stay for the later stages.
+set band_taps {}
+foreach inst [insts_of_master TAPCELL*] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $band_south || [$box yMin] >= $band_north} continue
+    lappend band_taps [list [$box xMin] [$box xMax]]
+}
+foreach interval [strap_intervals M5] {
+    lassign $interval low high
+    set low [dbu $low]
+    set high [dbu $high]
+    if {$low < $band_west || $high > $band_east} continue
+    set clear 1
+    foreach tap $band_taps {
+        if {[lindex $tap 1] > $low && [lindex $tap 0] < $high} { set clear 0; break }
+    }
+    if {$clear} {
+        create_blockage -region [list [microns $low] [microns $band_south] [microns $high] [microns $band_north]]
+    }
+}
+
 # The band's scan flops take M2 tracks with their M2 pins and obstructions: a
 # gcell under one flop keeps about 10 of 15 M2 tracks, under two about 6. The
 # band's density is therefore held to 30% while the timing-driven passes place
