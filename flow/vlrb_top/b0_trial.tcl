@@ -243,6 +243,20 @@ foreach entry $lane_ports {
     foreach net $nets { dict set lane_nets $net 1 }
 }
 
+set lane_buffers [dict size $lane_cells]
+
+# B0 may also size the gate on lane3_valid and the inverter ahead of it. Its
+# synchronizer registers and their clock stay as they are.
+set valid_gate [[[$block findNet [lindex [lane_chain lane3_valid] 1 end]] getFirstOutput] getInst]
+dict set lane_cells [$valid_gate getName] 1
+foreach iterm [$valid_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+    dict set lane_cells [[$driver getInst] getName] 1
+    dict set lane_nets [[$iterm getNet] getName] 1
+}
+
 # A0 AS IT STANDS, WITH THE B0 BUDGETS
 trial_figures b0_trial_${stage}_a0 $lane_nets {-allow_congestion -verbose}
 
@@ -318,10 +332,10 @@ puts [format "b0_trial: %d pins on %s from y %.3f to %.3f um, pitch %.3f um" [ll
 # REBUFFERING
 # The A0 wires of the lane 3 nets are taken out, so that repair sees them as
 # unrouted, and each port buffer moves next to its new pin. Repair then works
-# on the lane 3 buffers and nets alone, with every other cell and net held, so
-# it can only size and add data buffers. It keeps the buffers that A0 put in
-# for hold, since the trial times the slow corner alone. The clock tree and
-# the registers stay as they are.
+# on the lane 3 buffers and nets and the valid gate alone, with every other
+# cell and net held, so it can only size these and add data buffers. It keeps
+# the buffers that A0 put in for hold, since the trial times the slow corner
+# alone. The clock tree and the registers stay as they are.
 dict for {name -} $lane_nets {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -384,7 +398,7 @@ puts $summary "route_adjustments $route_adjustments"
 puts $summary "clock_cells [dict size $clock_cells]"
 puts $summary "lane3_ports [llength $order]"
 puts $summary "lane3_port_buffers [dict size $port_buffers]"
-puts $summary "lane3_buffers_a0 [dict size $lane_cells]"
+puts $summary "lane3_buffers_a0 $lane_buffers"
 puts $summary [format "pins %s y %.3f to %.3f um, pitch %.3f um, track %.3f um" $pin_layer \
     [lindex $pin_places 0] [lindex $pin_places end] $pin_pitch $track_pitch]
 puts $summary "pins_room [expr {$edge_tracks / 2}] at two tracks a pin"
