@@ -20,9 +20,11 @@ What the trial does
 * It copies the A0 stage, reads it with the B0 functional constraints,
   globally routes it at the route's adjustment (10% on M2 to M7) and takes
   the A0 figures.
-* It lifts the hard placement blockages of the B0 area, lays 769 rows
-  there (the east channel and the east end of the north channel) and puts
-  a tap at each end of every new row, as the floorplan does.
+* It lifts the hard placement blockages of the B0 area (the east channel
+  and the east end of the north channel), where A0 has 769 whole rows with
+  their taps and rails, and stops if a row there ends short of the east
+  edge. For runs A to K, whose tops had no rows there, it laid the rows and
+  a tap at each end of every new row.
 * It finds the ``lane3_*`` ports by query and moves them, west to east on
   the north edge becoming north to south on the east edge, onto M4 from
   y = 98.4 to 303.6 um at a pitch of 0.394 um. ``lane3_data[0]`` is at the
@@ -30,8 +32,9 @@ What the trial does
   cross. The edge has room for 2,142 pins at two tracks a pin.
 * Each port buffer moves next to its new pin. Repair works on the lane 3
   buffers and nets alone, with every other cell and net held, so it can
-  only size and add buffers. Other A0 buffers of the lane 3 paths stay
-  where they are.
+  only size and add buffers. From run N on it may also size the gate on
+  ``lane3_valid`` and the inverter ahead of it. Other A0 buffers of the
+  lane 3 paths stay where they are.
 * The touched nets are routed again incrementally, the figures are taken
   again, and the changed instances are counted against 5% of the stage's
   instances. Fillers are left out of the count. The trial fails when the
@@ -365,3 +368,219 @@ from ``build/b0_trial/reports/b0_trial_final.txt``::
 of the new rows it would be 3,173, or 4.1%, so the rows, taps and rails of
 the B0 area in A0 are still the change that the count needs, once the
 crossbar band has the M2 room for them.
+
+Runs L to N, with room for B0 in A0
+-----------------------------------
+
+These runs put the B0 room into the A0 scripts and take the top through
+route, ECO and final stages at 4 threads, from commit 26b6aba with the
+changes below. Each run adds to the one before it:
+
+* L, whole rows with their taps and rails in the keep-out, and the lane 3
+  region (placement only)
+* M, as L, with the crossbar band held to 30% density during placement
+* N, as M, with cells kept from under the M5 straps in the crossbar band
+
+The keep-out now has 769 whole rows and 1,521 taps and end caps. Hard
+placement blockages fill it between the tap columns, as in runs G1 to G3,
+and the floorplan check passes taps there and fails any other cell. The
+trial lifts the blockages and lays nothing. It stops when a row of the B0
+area ends short of the east edge.
+
+The region ``lane3_valid`` (x = 656.9 to 668.9 um, north channel) takes the
+two registers of ``g_lane_port[3].u_reset``, the two inverters after them
+and the gate that drives ``lane3_valid``. It is made after the other regions
+have grown and is not grown, and it is held through both timing-driven
+placement passes.
+
+Cause of the crossbar band overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the route stage's global route again on G3c's clock tree database,
+with a congestion report after every round. It ended with the same layer
+table as G3c's route log, after 20 rounds. Every horizontal overflow lay in
+the crossbar band (y = 77.6 to 102.6 um). Under ``u_part1`` and ``u_part2``
+the band carries both links' broadcasts across the middle of the die: at
+x = 312 um, 24 to 45 nets cross each gcell row of the band on M2, M4 and M6,
+against fewer than 12 in the rows under it. The broadcast repeaters stand at
+the height of the crossbar flops, so their wires keep to the band.
+
+Two things take horizontal tracks there. The crossbar's 4,160 data and tag
+flops (``SDFHx1`` and its sizes) carry M2 pins and M2 obstructions, and a gcell
+under them loses M2 tracks. With every other layer cut to 3% of its
+capacity, the band's gcells from x = 180 to 490 um kept these M2 tracks:
+
+=================  ==========  ===============
+Flop cover         gcells      M2 tracks, mean
+=================  ==========  ===============
+none               5,748       14.6
+a quarter          1,875       12.0
+a half             1,319       10.4
+three quarters     204         8.3
+whole              21          6.1
+=================  ==========  ===============
+
+Each M5 strap also drops a via stack to every rail of its supply, and the stacks' M3 and
+M4 pads leave the strap's gcells 12.1 M4 tracks against 13.6 elsewhere, with
+M4 the band's main horizontal layer. The gcells that overflowed longest were
+either on a strap column (x = 222.3, 238.3 and 324.9 um) or under two
+stacked flops (x = 311.8 and 312.4 um, cover 0.94 and 0.89). The B0 rows lie
+far from there. The band is at its capacity, so each new placement moves the
+worst gcell, which is why runs G1 to G3 each stopped on a different one.
+
+Two changes in the top's placement answer this:
+
+* A partial placement blockage holds the band to 30% density through both
+  timing-driven passes and is lifted before legalization, because the
+  band's taps may not stand under a blockage. In M the gcells that flops
+  cover at least half fell from 1,441 to 720, and at least three quarters
+  from 287 to 106.
+* Hard placement blockages cover each M5 strap in the band, but where a tap
+  column stands, and stay for the later stages. In N 15 of the band's flops
+  stand under a strap, against 1,236 in M.
+
+Neither changes a layer adjustment, the power grid or the route stage's stop
+on overflow. Reruns of the route stage's global route on the clock tree
+databases, which repeat its own total for every round, gave this overflow
+in the band:
+
+=============================  =========  =========  =========
+Band overflow, tracks          round 1    round 3    round 5
+=============================  =========  =========  =========
+M, all                         620        213        55
+M, on strap columns            250        91         32
+N, all                         586        95         16
+N, on strap columns            55         4          0
+=============================  =========  =========  =========
+
+Results
+~~~~~~~
+
+Slow corner setup and fast corner hold, in ps, from each stage's own report
+(``reports/STAGE.txt``). G3c is the present top, from its reports as copied
+into this build and the top's routing record. The route stage's rounds are those of its global route before the
+overflow cleared.
+
+=============================  =============  ==============  ==============  ==============
+Figure                         G3c            L               M               N
+=============================  =============  ==============  ==============  ==============
+placement WNS, TNS             +27.0, 0       -42.2, -1,066   +21.0, 0        +18.9, 0
+placed instances               57,530         58,920          59,172          59,047
+clock tree setup, hold         -3.0, +5.8     not run         -5.7, +6.5      -7.0, +5.5
+route global route rounds      20, rerun      not run         18              12
+route global route overflow    0              not run         0               0
+route stage setup, hold        -12.2, +8.6    not run         -120.9, +7.3    -4.5, +7.9
+hold buffers, route stage      7,735          not run         7,689           6,381
+ECO passes                     1              not run         2               2
+ECO setup, hold                +19.4, +16.5   not run         +22.6, +15.2    +15.1, +15.1
+final setup, hold              +19.4, +16.5   not run         not run         +15.1, +15.1
+router DRC, antennas, limits   0, 0, 0        not run         0, 0, 0         0, 0, 0
+instances without fillers      77,829         not run         82,652          72,030
+flat timing                    pass           not run         not run         pass
+=============================  =============  ==============  ==============  ==============
+
+L's placement missed by 42 ps in release control and the link queues, far
+from any change, and was not taken further. In M the route stage's global
+route ended without overflow, though a one-track overflow lasted four
+rounds, and its repair left the far broadcasts behind chains of ``BUFx2``
+at -120.9 ps. The ECO stage brought M to +22.6 ps in two passes. In N the
+route stage ended at -4.5 ps and the ECO stage stopped on its 15 ps margin.
+N's final setup is 4.3 ps and its hold 1.4 ps under G3c's, both over the
+ECO margin, and flat timing passes at +2.4 ps setup and +5.3 ps hold. From
+``build/vlrb_top/reports/final.txt``::
+
+    slow_setup_wns_ps 15.1
+    fast_hold_wns_ps 15.1
+    slow_clock_spread_ps 40.1
+    fast_clock_mean_ps 365.8
+    drc_violations 0
+
+The trial global route of the placed top (``make top-groute``) on N ends
+with 12 tracks of overflow at the kit's adjustment, with the tightest area
+at 105%. The floorplan check and its fault cases pass on N's placed top.
+
+The B0 trial on N
+~~~~~~~~~~~~~~~~~
+
+The trial on the placed top of M changed 1,329 instances (2.25%), with the
+data bits at +15.2 ps and ``lane3_valid`` at +76.6 ps after the move, against
+5.18% and -152.9 ps in run B. On the routed tops:
+
+==============================  =========  ===========  ===========
+Figure                          K          M, ECO       N, final
+==============================  =========  ===========  ===========
+A0 ``lane3`` data               n/a        -17.2        +127.3
+A0 ``lane3_valid``              n/a        -3.8         +47.1
+moved ``lane3`` data            -62.4      -81.1        -15.9
+moved ``lane3_valid``           +6.9       -50.2        -6.6
+overflow after the move         n/a        2            0
+A0 buffers of the lane 3 paths  2,489      3,700        1,092
+taps added                      1,538      0            0
+buffers added                   684        1,061        524
+cells resized                   2,488      3,700        1,093
+changed instances               4,711      4,761        1,617
+share of the instances          6.05%      5.76%        2.24%
+==============================  =========  ===========  ===========
+
+M's trial read a copy of its ECO database as the final stage, since the
+final stage only saves that database and extracts it, and ran before the
+trial could size the valid gate. From
+``build/b0_trial/reports/b0_trial_final.txt`` of N::
+
+    lane3_buffers_a0 1092
+    b0_area_rows 769
+    b0_area_taps 1521
+    moved_overflow_Total 0
+    moved_lane3_data_wns_ps -15.9
+    moved_lane3_valid_slack_ps -6.6
+    changes_cells_added_tap 0
+    changes_change_limit within 1617 of 3601
+
+The count now passes with room to spare. The A0 buffers of the lane 3 paths
+still decide it, and they fell from 3,700 in M to 1,092 in N, about two a
+chain. N's fast corner clock mean, from which the port budgets count, is
+365.8 ps against 380.3 ps in M and 374.5 ps in G3c, and its lane outputs
+took fewer hold buffers. We have not traced that further.
+
+``lane3_valid`` missed by 23.5 ps in a first trial on N's ECO database. Its
+synchronizer is clocked at 612.4 ps at the slow corner, 55 ps after the
+register from which its budget counts, and the inverter after
+``release_stage`` was an ``INVx1`` with a 103 ps edge. The trial now lets
+repair size the gate on ``lane3_valid`` and that inverter as well, which B0
+may do like any other cell, and the valid misses by 6.6 ps for one more
+resized cell. The data bits miss by 15.9 ps on global-route parasitics.
+We take both as within reach of the B0 ECO: on N the route stage read
+-61.3 ps on global-route parasitics and -31.6 ps once the wires were drawn
+and extracted, before any repair.
+
+Tried and dropped
+~~~~~~~~~~~~~~~~~
+
+These ran in scratch builds whose scripts are not kept.
+
+* Padding the 4,172 crossbar flops by 12 and 13 sites, on G3c's floorplan:
+  placement WNS +3.9 ps, and no less band overflow in the first round.
+* The 30% band limit with 4 sites of padding on each side of those flops:
+  placement WNS -197.5 ps.
+* A 25% limit on the upper 14.6 um of the band alone: placement WNS
+  -72.8 ps.
+* Blockages over the strap columns applied by legalization alone, on G3c's
+  clock tree database: 2,261 tracks of overflow in the first round against
+  1,758, with the displaced flops packed beside the straps.
+
+Left and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* No sign-off check was run on N. The top's sign-off record is on G3c, and
+  N's IR drop, clocks, placement and DRC by the sign-off are unchecked.
+* The top's views, the scan shift, equivalence and CI were not run on N.
+* M's final stage and GDS were not made. N's GDS was merged again, and the
+  partition's GDS was left as copied.
+* The late clock at the lane 3 synchronizer takes 55 ps of the B0 valid
+  budget. A clock cell cannot change in B0, and the clock tree script was
+  not changed here.
+* With the B0 budgets on global-route parasitics, N's link inputs read
+  -73.0 ps before and after the move. The move does not touch them, and
+  the trial does not judge them.
+* Hold and the shift mode in the trial, the ECO's detailed route and
+  extraction were not run.

@@ -31,4 +31,9 @@ top    ECO stage, run I3   +21.4      0         +15.0 (FF) n/a       0        67
 top    route, run G3b      not run    not run   not run    1         not run  n/a    212,504 die        top_route
 top    ECO stage, run G3c  +19.4      0         +16.5 (FF) 0         0        67.8%  212,504 die        top_route
 top    route, runs G1-G3   not run    not run   not run    1 to 2    not run  n/a    212,504 die        b0_trial
+top    placement, run N    +18.9      0         not run    n/a       not run  66.9%  212,504 die        b0_trial
+top    trial global route  n/a        n/a       not run    12        not run  66.9%  212,504 die        b0_trial
+top    ECO stage, run M    +22.6      0         +15.2 (FF) 0         0        67.8%  212,504 die        b0_trial
+top    final stage, run N  +15.1      0         +15.1 (FF) 0         0        67.5%  212,504 die        b0_trial
+top    B0 trial, run N     -15.9      n/a       not run    0         not run  67.5%  212,504 die        b0_trial
 =====  ==================  =========  ========  =========  ========  =======  =====  =================  ====================
