@@ -15,20 +15,73 @@ source flow/scan_stitch.tcl
 # Timing-driven placement runs twice. The first keeps every group in its region
 # and changes no cell, because a new buffer joins the group of its driver and is
 # held in its box however far its loads are. The second runs from that placement
-# with only the crossbar slices held, whose new buffers drive fill pins close by.
+# with only the crossbar slices and lane 3's synchronizer held. The slices' new
+# buffers drive fill pins close by, and without its region the synchronizer is
+# drawn back towards the A0 pin of lane3_valid.
 proc drop_group {group} {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
 
+# CROSSBAR BAND
+# The band of crossbar slices under the partitions carries every link broadcast
+# across the strip, and global routing overflows on M2 there first.
+set band_west 1e9
+set band_south 1e9
+set band_east 0
+set band_north 0
+foreach group [[db_block] getGroups] {
+    if {![string match xbar* [$group getName]]} continue
+    foreach box [[$group getRegion] getBoundaries] {
+        set band_west [expr {min($band_west, [$box xMin])}]
+        set band_south [expr {min($band_south, [$box yMin])}]
+        set band_east [expr {max($band_east, [$box xMax])}]
+        set band_north [expr {max($band_north, [$box yMax])}]
+    }
+}
+
+# Each M5 strap drops a via stack to every rail, and their M3 and M4 pads take
+# M4 tracks at the strap's gcells, so that horizontal wires in the band turn to
+# M2 there. Cells are kept out from under the straps in the band, flops and
+# their M2 pins above all, except where a tap column stands, which a hard
+# blockage may not cover. These blockages stay for the later stages.
+set band_taps {}
+foreach inst [insts_of_master TAPCELL*] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $band_south || [$box yMin] >= $band_north} continue
+    lappend band_taps [list [$box xMin] [$box xMax]]
+}
+foreach interval [strap_intervals M5] {
+    lassign $interval low high
+    set low [dbu $low]
+    set high [dbu $high]
+    if {$low < $band_west || $high > $band_east} continue
+    set clear 1
+    foreach tap $band_taps {
+        if {[lindex $tap 1] > $low && [lindex $tap 0] < $high} { set clear 0; break }
+    }
+    if {$clear} {
+        create_blockage -region [list [microns $low] [microns $band_south] [microns $high] [microns $band_north]]
+    }
+}
+
+# The band's scan flops take M2 tracks with their M2 pins and obstructions: a
+# gcell under one flop keeps about 10 of 15 M2 tracks, under two about 6. The
+# band's density is therefore held to 30% while the timing-driven passes place
+# the flops, so that they do not pile up under the fill pins. The limit is
+# lifted again before legalization, since the band's taps cannot lie under it.
+set band_limit [create_blockage -max_density 30 -region [list [microns $band_west] [microns $band_south] \
+    [microns $band_east] [microns $band_north]]]
+
 global_placement -timing_driven -routability_driven -density 0.45 -incremental \
     -keep_resize_below_overflow 0
 foreach group [[db_block] getGroups] {
-    if {![string match xbar* [$group getName]]} { drop_group $group }
+    if {![string match xbar* [$group getName]] && [$group getName] ne "lane3_valid"} { drop_group $group }
 }
 global_placement -timing_driven -routability_driven -density 0.45 -incremental
 foreach group [[db_block] getGroups] { drop_group $group }
+odb::dbBlockage_destroy $band_limit
 
 # PORT BUFFERS
 # Each port gets a buffer of its own, placed next to its pin. The scan enable and
