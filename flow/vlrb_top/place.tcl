@@ -52,10 +52,23 @@ foreach inst [insts_of_master TAPCELL*] {
     if {[$box yMax] <= $band_south || [$box yMin] >= $band_north} continue
     lappend band_taps [list [$box xMin] [$box xMax]]
 }
-foreach interval [strap_intervals M5] {
+# Only the straps that cross the band count, not those of the tag SRAMs' own
+# grids on the south edge.
+set m5 [[ord::get_db_tech] findLayer M5]
+set band_straps {}
+foreach net [[db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box yMax] <= $band_south || [$box yMin] >= $band_north} continue
+            set spacing [$m5 getSpacing [expr {min([$box getDX], [$box getDY])}] [expr {max([$box getDX], [$box getDY])}]]
+            lappend band_straps [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        }
+    }
+}
+foreach interval [lsort -unique $band_straps] {
     lassign $interval low high
-    set low [dbu $low]
-    set high [dbu $high]
     if {$low < $band_west || $high > $band_east} continue
     set clear 1
     foreach tap $band_taps {
