@@ -106,3 +106,34 @@ The sign-off checks have not been run again on this database.
 
 Not run: drc, lvs, antenna, power, ir, gate-level simulation and the
 netlist checks.
+
+Port budgets on the routed wires
+--------------------------------
+
+The port budgets count from the register that the constraints pick by its
+clock arrival, and the route stage had read them once, before any wire.
+It now reads the constraints again after its global route and after each
+extraction, as the top does. The clock tree stage keeps the budgets read
+before the wires: read on placement estimates there, its repair moved
+enough cells to leave one M6 track of global-route overflow at the pin edge
+of the west SRAM column, (32.5, 100.9) um, and the route stage stopped.
+
+Read on the wires, the worst fast-corner hold was 0.2 ps, on ``scan_out``
+outputs whose path is a flop and its port buffer, which the route stage
+mended only when hold was negative. It now gives a buffer to each output
+within the 5 ps hold margin. A regular-threshold buffer there took up to
+40 ps of setup (slow setup -3.8 ps); an SLVT one costs about 20 ps and left
+setup unchanged. From ``build/vlrb_part/reports/final.txt``:
+
+==========================  ===========  ==================  ==============
+Figure                      before       on wires, R buffer  on wires, SLVT
+==========================  ===========  ==================  ==============
+slow setup WNS              +2.4 ps      -3.8 ps             +1.6 ps
+fast hold WNS               +2.8 ps      +2.9 ps             +2.9 ps
+outputs given a buffer      0            24                  24
+router violations           0            0                   0
+==========================  ===========  ==================  ==============
+
+With the R buffers the guard was 30 ps of setup, and raising it to 45 ps
+mended no output and left hold at 0.2 ps. The SLVT version is the one kept
+(commit ``61c49ee``), and the partition's third whole sign-off run is on it.

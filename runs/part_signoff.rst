@@ -58,3 +58,37 @@ kit rather than faults:
 The two surviving mutants are the 64x256 model's read enable during a write,
 and the reset of a fill buffer head register behind its clock gate, both
 listed among the survivors in the verification notes.
+
+Third run, with the budgets read on the wires
+---------------------------------------------
+
+The partition's route stage now reads its port budgets again after each
+global route and extraction, and gives an SLVT buffer to each output whose
+hold lies within the 5 ps margin (see the partition's routing record). The
+GDS is merged without timestamps, and the new ``rebuilt`` item compares its
+digest with the one committed under ``runs/digests``. The whole run on that
+database (commit ``61c49ee``, ``signoff run signoff/vlrb_part.toml -j 4
+--record``) took 92 minutes at 4 jobs, beside the top's flow, and ended in
+SIGNOFF PASS::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 2621 s
+    PASS  ir           2 of 2 items passed, 3584 s
+    PASS  clocks       10 of 10 items passed, 5018 s
+    PASS  drc          3 of 3 items passed, 5089 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS vlrb_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=========================  ===============  ===============
+Figure                     second run       third run
+=========================  ===============  ===============
+setup slack, worst corner  +9.6 ps          +14.0 ps
+hold slack, worst corner   +5.4 ps          +5.1 ps
+static IR drop             1.15%            1.15% (7.3 mV)
+power                      63.8 mW          63.8 mW
+die area (goal 31,200)     30,591 um2       30,591 um2
+wire length                737,570 um       737,441 um
+=========================  ===============  ===============
+
+The die area goal of the specification's limits passes (30,591 against
+31,200 um2).
