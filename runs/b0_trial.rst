@@ -584,3 +584,43 @@ Left and unchecked
   the trial does not judge them.
 * Hold and the shift mode in the trial, the ECO's detailed route and
   extraction were not run.
+
+Run O, on the final top of this pass
+------------------------------------
+
+Runs L to N came into the A0 scripts together with the tag SRAM grids and
+the port register balance, on the new top netlist (run P4 in the top's
+routing record). The trial ran on P4's final database at 4 threads
+(``make top-b0-trial``). From ``build/b0_trial/reports/b0_trial_final.txt``::
+
+    lane3_buffers_a0 2743
+    a0_lane3_data_wns_ps 7.4
+    a0_lane3_valid_slack_ps -18.1
+    moved_overflow_Total 0
+    moved_lane3_data_wns_ps -57.2
+    moved_lane3_valid_slack_ps -78.6
+    changes_cells_added_tap 0
+    changes_cells_added_buffer 527
+    changes_cells_resized 2745
+    changes_clock_cells_changed 0
+    changes_change_limit within 3272 of 4109
+
+====================================  ===========  ===========  ===========
+Figure                                K (G3c)      N            O (P4)
+====================================  ===========  ===========  ===========
+A0 buffers of the lane 3 paths        2,489        1,092        2,743
+taps added                            1,538        0            0
+changed instances                     4,711        1,617        3,272
+share of the instances                6.05%        2.24%        3.98%
+moved ``lane3`` data                  -62.4 ps     -15.9 ps     -57.2 ps
+moved ``lane3_valid``                 +6.9 ps      -6.6 ps      -78.6 ps
+====================================  ===========  ===========  ===========
+
+The count passes with no tap among the changes. B0 timing is not in reach
+on P4: ``lane3_valid`` misses by 18.1 ps in A0 already, with the B0
+budgets, and by 78.6 ps after the move, and the data bits by 57.2 ps. The
+lane 3 paths hold 2,743 A0 buffers against N's 1,092, and repair resized
+every one. We have not traced why the new netlist's route stage buffered
+these paths so much more than N's, nor where lane 3's synchronizer stands
+against the mean clock arrival on P4. The trial's miss stays in the pending
+file with these figures.

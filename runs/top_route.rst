@@ -218,17 +218,71 @@ of this pass. The flat clock check on it: insertion 591.8 ps (slow) and
 410.6 ps (fast), skew 92.6 ps and 80.9 ps. A sign-off run on I3 was stopped
 after 10 minutes for the one on G3c.
 
+Runs P1 to P4, supply grid, port balance and B0 room
+----------------------------------------------------
+
+This pass changed the top in three ways, each for a miss of the sign-off
+run on G3c or of the B0 trial:
+
+* a supply grid of its own for each skid tag SRAM, whose M7 straps are
+  supply pins (the top's IR record), and no M6 strap in the 5 um band just
+  under the partitions;
+* port registers balanced to the mean clock arrival in the tree and ECO
+  stages (the top's port skew record);
+* the A0 room for B0 of runs L to N in the B0 trial record: whole rows and
+  taps in the keep-out, lane 3's synchronizer held by its B0 pin, and the
+  crossbar band's placement limits.
+
+The partition's route stage now reads its budgets on the wires, so its
+views changed, and with them the top's synthesis (31,273 cells by its own
+count). On that netlist the placed top misses by 50 to 65 ps, in the APB
+counters and release control, which the tree stage's repair takes to
+-66 to -72 ps with the hold buffers in, and the ECO stage closes.
+
+=====  ===================================  ==========  ==========  =========  ==========
+Run    Scripts                              Route GR    Route WNS   ECO WNS    Final
+=====  ===================================  ==========  ==========  =========  ==========
+P1     tag SRAM grids, tree balance         1 (M6)      stopped     n/a        n/a
+P2     as P1, no M6 strap in the band,      0           -41.5 ps    +15.1 ps   +15.2 ps,
+       ECO balance                                                             +17.2 ps
+P3     P2 with the B0 room                  1 (M2)      stopped     n/a        n/a
+P4     as P3, band blockages mended         0           -72.6 ps    +15.7 ps   +15.7 ps,
+                                                                               +17.4 ps
+=====  ===================================  ==========  ==========  =========  ==========
+
+Route GR is the overflow of the route stage's global route, in tracks,
+which stops the stage. Final is setup at the slow corner and hold at the
+fast one, from ``build/vlrb_top/reports/final.txt``. All runs are at 8
+threads.
+
+* P1 overflowed by one M6 track at (405.8, 98.0) um, in the gcell row with
+  the strip's top M6 strap pair, 4 um under ``u_part2``, where the crossbar
+  nets turn up into the partition's pins. Giving M6 a twentieth instead of a
+  tenth of its tracks, or a region adjustment there, left it in place, so
+  the pair was taken out of the band (``crossbar_band`` in the power
+  script).
+* P3 overflowed by one M2 track at (457.7, 85.5) um. The band's blockages
+  under the M5 straps took every M5 strap column of the die, and the tag
+  SRAMs' new straps at a 0.96 um pitch cut 4.4 um of the band above link
+  1's tag SRAMs into slivers. Only straps that reach the band count now.
+
+P4 is the top's final database of this pass (commit ``54c6626``), with
+82,192 instances without fillers (15,046 of them taps, 1,521 in the B0
+area). The ECO stage took it from -82.7 ps to +11.8 ps and +15.7 ps in two
+passes. Router violations, antenna violations and slew and load misses
+without case analysis are all 0. Flat timing across both levels passes
+(+4.8 ps setup, +5.0 ps hold, both inside the partitions), and the clock
+check across both levels passes: insertion 580.0 ps at the slow corner,
+skew 72.8 ps over all flops of both levels.
+
 Open
 ----
 
-* The top's sign-off on G3c is recorded in the top's sign-off record.
-* The clock tree still spreads the top's registers over 86 ps, with the
-  link output registers clocked late and the crossbar registers behind the
-  far clock gates early. A tree that balances these would give the
-  broadcasts back some 90 ps.
-* The partition's route stage still reads the constraints before the
-  wires, since it does not set ``budgets_on_wires``. Its sign-off slack
-  (+9.6 ps setup, +5.4 ps hold) was measured as the sign-off reads them.
-* The crossbar band under the partitions is at the edge of its M2
-  capacity: 5% more tracks took G3b's one-track overflow away, and any new
-  placement there may need more.
+* The top's whole sign-off on P4 is recorded in the top's sign-off record.
+* The clock tree spreads the top's flops over 64 ps at the slow corner on
+  P4, with link 0's input registers up to 20 ps after the mean. A late port
+  register cannot be mended by a buffer, and the balance in the tree and
+  ECO stages only counts them.
+* The crossbar band under the partitions stays near its M2 and M6
+  capacity: runs P1, P3 and G1 to G3 each overflowed there by one or two
+  tracks, each time at another gcell.
