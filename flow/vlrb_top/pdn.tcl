@@ -36,15 +36,13 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 # A tag SRAM draws about 7 mA on 5.5 by 11.2 um, where the strip's straps met
 # each of its rails with one M5 strap, and it dropped 4.6% of the supply. Each
-# tag SRAM gets straps of its own on M5 to M7 at a fine pitch, and its M7 straps
-# become supply pins below.
-define_pdn_grid -name tag_srams -macro -cells fakeram7_64x21 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# tag SRAM gets M5 straps of its own at a fine pitch, which join the strip's M6
+# straps above it. Straps of its own on M6 or M7 would cut the strip's straps
+# around it and leave it an island.
+define_pdn_grid -name tag_srams -macro -cells fakeram7_64x21 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid tag_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.2
-add_pdn_stripe -grid tag_srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.3
-add_pdn_stripe -grid tag_srams -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid tag_srams -layers {M4 M5}
 add_pdn_connect -grid tag_srams -layers {M5 M6}
-add_pdn_connect -grid tag_srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The partitions leave M6 open in their north band for the top's signals, so the
 # top's M6 straps are kept off the partitions while the grid is built, and the
@@ -65,29 +63,3 @@ foreach inst [insts_of_master vlrb_part] {
 pdngen
 foreach keepout $strap_keepouts { odb::dbObstruction_destroy $keepout }
 
-# TAG SRAM PINS
-set m7 [[ord::get_db_tech] findLayer M7]
-set tag_boxes {}
-foreach inst [insts_of_master fakeram7_64x21] { lappend tag_boxes [$inst getBBox] }
-set tag_pins 0
-foreach net_name {VDD VSS} {
-    set net [[db_block] findNet $net_name]
-    set bterm [[db_block] findBTerm $net_name]
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
-            foreach box $tag_boxes {
-                set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
-                if {$center < [$box xMin] - [dbu 2.0] || $center > [$box xMax] + [dbu 2.0]} continue
-                if {[$wire yMax] < [$box yMin] || [$wire yMin] > [$box yMax]} continue
-                set pin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $pin $m7 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
-                $pin setPlacementStatus FIRM
-                incr tag_pins
-                break
-            }
-        }
-    }
-}
-puts "pdn: $tag_pins M7 straps over the tag SRAMs made supply pins"
-if {$tag_pins < 4 * [llength $tag_boxes]} { error "pdn: only $tag_pins M7 straps over [llength $tag_boxes] tag SRAMs" }

@@ -45,7 +45,7 @@ foreach group [[db_block] getGroups] {
 # M4 tracks at the strap's gcells, so that horizontal wires in the band turn to
 # M2 there. Cells are kept out from under the straps in the band, flops and
 # their M2 pins above all, except where a tap column stands, which a hard
-# blockage may not cover. These blockages stay for the later stages.
+# blockage may not cover. They hold while the cells are placed.
 set band_taps {}
 foreach inst [insts_of_master TAPCELL*] {
     set box [$inst getBBox]
@@ -67,6 +67,7 @@ foreach net [[db_block] getNets] {
         }
     }
 }
+set strap_blockages {}
 foreach interval [lsort -unique $band_straps] {
     lassign $interval low high
     if {$low < $band_west || $high > $band_east} continue
@@ -75,7 +76,8 @@ foreach interval [lsort -unique $band_straps] {
         if {[lindex $tap 1] > $low && [lindex $tap 0] < $high} { set clear 0; break }
     }
     if {$clear} {
-        create_blockage -region [list [microns $low] [microns $band_south] [microns $high] [microns $band_north]]
+        lappend strap_blockages [create_blockage -region \
+            [list [microns $low] [microns $band_south] [microns $high] [microns $band_north]]]
     }
 }
 
@@ -138,6 +140,11 @@ detailed_placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# The strap blockages are lifted once the cells are placed, so that the fillers
+# close the rows under the straps. Left in, they cut the rows' n-wells into
+# pieces of 5.4 um, most of them with no tap.
+foreach blockage $strap_blockages { odb::dbBlockage_destroy $blockage }
 
 estimate_parasitics -placement
 report_stage place
