@@ -1,7 +1,7 @@
 #!/bin/bash
 # Continuous integration: sign-off of the sources, the depth regression, the flow at
-# full size as far as it goes, early sign-off of each placed level and the floorplan
-# check. Ends with one line "N passed, M failed".
+# full size as far as it goes, early sign-off of each placed level and the project's
+# own checks. Ends with one line "N passed, M failed".
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,44 +11,34 @@ LOG_DIR=build/ci
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 
-passed=0
-failed=0
-failures=()
-
-record() {
-  local name=$1 status=$2
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name (log: $LOG_DIR/$name.log)"
-    tail -n 15 "$LOG_DIR/$name.log" | sed 's/^/    /'
-  fi
-}
-
-step() {
-  local name=$1
+# STEPS
+# Each step writes its log and, when it ends, a status file with its exit code
+# and run time. Steps that share no files run side by side, and the tally at the
+# end reads them in a fixed order.
+run() {
+  local name=$1 start=$SECONDS
   shift
   echo "---- $name"
   "$@" > "$LOG_DIR/$name.log" 2>&1
-  record "$name" $?
+  local status=$?
+  echo "$status $((SECONDS - start))" > "$LOG_DIR/$name.status"
+  return $status
 }
 
 # A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL as its last line and exit 0.
 signoff_step() {
-  local name=$1
-  shift
-  signoff run "$@" > "$LOG_DIR/$name.log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ] && ! tail -n 1 "$LOG_DIR/$name.log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
+  local output status
+  output=$(signoff run "$@" 2>&1)
+  status=$?
+  printf '%s\n' "$output"
+  if [ $status -eq 0 ] && ! tail -n 1 <<< "$output" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
     status=1
   fi
   return $status
 }
 
-# Placed timing: negative slack fails unless signoff/pending lists the level's slack.
+# Placed timing: negative slack fails unless signoff/pending lists it under the
+# project's own key LEVEL_placed_slack.
 placed_slack() {
   local level=$1 report=build/$1/reports/place.txt
   [ -s "$report" ] || { echo "no placement report $report"; return 1; }
@@ -57,11 +47,11 @@ placed_slack() {
   [ -n "$wns" ] || { echo "no setup_wns_ps in $report"; return 1; }
   echo "$level placed setup WNS $wns ps"
   if awk -v wns="$wns" 'BEGIN { exit !(wns < 0) }'; then
-    if grep -qE "^$level:slack" signoff/pending 2>/dev/null; then
-      echo "negative slack listed in signoff/pending"
+    if grep -qE "^${level}_placed_slack[[:space:]]" signoff/pending 2>/dev/null; then
+      echo "negative slack listed in signoff/pending under ${level}_placed_slack"
       return 0
     fi
-    echo "negative slack not listed in signoff/pending"
+    echo "negative slack not listed in signoff/pending under ${level}_placed_slack"
     return 1
   fi
 }
@@ -122,46 +112,76 @@ listed_miss() {
   return 1
 }
 
-# SOURCES, IN THE BACKGROUND
-signoff_step signoff_sources_top signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants -j 3 \
+# SOURCES AND SIMULATION, BESIDE THE FLOW
+run signoff_sources_top signoff_step signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/ci/signoff_top &
-top_job=$!
-signoff_step signoff_sources_part signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants -j 3 \
+run signoff_sources_part signoff_step signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/ci/signoff_part &
-part_job=$!
+{ run depth_regression make -s sim-depth; run xcheck make -s xcheck; run xcheck_fails make -s xcheck-fails; } &
 
-# FLOW AND OWN CHECKS
-step depth_regression make -s sim-depth
-step xcheck make -s xcheck
-step xcheck_fails make -s xcheck-fails
-step part_place make part-place
-step part_slack placed_slack vlrb_part
-step part_early make part-early
-step part_route make part-final part-views
-step part_routed routed_clean vlrb_part
-step part_equiv make equiv-part
-step top_place make top-place
-step top_slack placed_slack vlrb_top
-step top_groute make top-groute
-step top_early make top-early
-step top_route make top-final
-step top_routed routed_clean vlrb_top
-step slvt slvt_share
-step top_equiv make equiv-top
-step scan_shift make -s scan-shift
-step scan_shift_fails make -s scan-shift-fails
-step flat_timing listed_miss flat_timing make -s flat-timing
-step flat_timing_fails make -s flat-timing-fails
-step clock_skew listed_miss clock_latency_skew make -s clock-skew
-step clock_skew_fails make -s clock-skew-fails
-step b0_trial_fails make -s top-b0-trial-fails
-step floorplan_check make check-floorplan
-step floorplan_check_fails make check-floorplan-fails
+# PARTITION
+# The layout stages run one at a time at the default thread count, since their
+# results repeat exactly only at a fixed count. The GDS merges run beside the
+# later steps, which need only the databases and views.
+run part_place make part-place
+run part_slack placed_slack vlrb_part
+run part_early make part-early &
+run part_route make build/vlrb_part/final.odb part-views
+run part_routed routed_clean vlrb_part
+run part_equiv make equiv-part &
+run part_gds make part-gds &
+part_gds_job=$!
 
-wait $top_job
-record signoff_sources_top $?
-wait $part_job
-record signoff_sources_part $?
+# TOP
+run top_place make top-place
+run top_slack placed_slack vlrb_top
+{ run top_groute make top-groute THREADS=4; run top_early make top-early; } &
+run top_route make build/vlrb_top/final.odb
+run top_routed routed_clean vlrb_top
+run slvt slvt_share
+wait $part_gds_job
+run top_gds make top-gds &
+
+# CHECKS OF THE ROUTED LEVELS
+run top_equiv make equiv-top &
+{ run scan_shift make -s scan-shift; run scan_shift_fails make -s scan-shift-fails; } &
+{
+  run flat_timing listed_miss flat_timing make -s flat-timing THREADS=4
+  run flat_timing_fails make -s flat-timing-fails THREADS=4
+  run clock_skew listed_miss clock_latency_skew make -s clock-skew THREADS=4
+  run clock_skew_fails make -s clock-skew-fails THREADS=4
+} &
+run b0_trial_fails make -s top-b0-trial-fails
+run floorplan_check make check-floorplan
+run floorplan_check_fails make check-floorplan-fails
+wait
+
+# TALLY
+passed=0
+failed=0
+failures=()
+for name in signoff_sources_top signoff_sources_part depth_regression xcheck xcheck_fails \
+    part_place part_slack part_early part_route part_routed part_equiv part_gds \
+    top_place top_slack top_groute top_early top_route top_routed slvt top_gds \
+    top_equiv scan_shift scan_shift_fails flat_timing flat_timing_fails clock_skew clock_skew_fails \
+    b0_trial_fails floorplan_check floorplan_check_fails; do
+  if [ ! -s "$LOG_DIR/$name.status" ]; then
+    echo "FAIL $name (it did not run to its end)"
+    failed=$((failed + 1))
+    failures+=("$name")
+    continue
+  fi
+  read -r status seconds < "$LOG_DIR/$name.status"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (${seconds} s, log: $LOG_DIR/$name.log)"
+    tail -n 15 "$LOG_DIR/$name.log" | sed 's/^/    /'
+  fi
+done
 
 echo
 if [ $failed -ne 0 ]; then
