@@ -4,11 +4,12 @@
 # are set here.
 EQUIV_PART_DIR := build/equiv/vlrb_part
 EQUIV_TOP_DIR := build/equiv/vlrb_top
+EQUIV_TOP_B0_DIR := build/equiv/vlrb_top_b0
 EQUIV_PART_FROM ?= final
 EQUIV_TOP_FROM ?= final
 EQUIV_BUDGET ?= 300
 
-.PHONY: equiv equiv-part equiv-top
+.PHONY: equiv equiv-part equiv-top equiv-top-b0
 equiv: equiv-part equiv-top
 
 # SYNTHESIS WITH STAGES
@@ -37,6 +38,18 @@ $(EQUIV_TOP_DIR)/synth.v: $(EQUIV_TOP_DIR)/synth.hash
 		SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_LIBS='$(TOP_LIB_SLOW)' SYNTH_LEFS='$(TOP_LEF_FILES)' \
 		SYNTH_BLACKBOXES=$(TOP_BLOCK) SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_NETLIST=$@ \
 		SYNTH_REPORTS=$(EQUIV_TOP_DIR)/reports SYNTH_STAGES=$(EQUIV_TOP_DIR)/check/in/stages)
+
+# B0 has A0's RTL and settings, and its own checker folder, so that both proofs
+# keep their inputs.
+$(EQUIV_TOP_B0_DIR)/synth.hash: FORCE
+	@$(call hash_inputs,$@,$(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(PART_VIEW_LEF) $(PART_VIEW_SLOW),$(TOP_LIB_SLOW) $(DONT_USE))
+
+$(EQUIV_TOP_B0_DIR)/synth.v: $(EQUIV_TOP_B0_DIR)/synth.hash
+	@rm -rf $(EQUIV_TOP_B0_DIR)/check/in/stages
+	@$(call run_synthesis,$(EQUIV_TOP_B0_DIR)/logs/synth.log,SYNTH_TOP=$(TOP) SYNTH_FILES='$(TOP_RTL)' \
+		SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_LIBS='$(TOP_LIB_SLOW)' SYNTH_LEFS='$(TOP_LEF_FILES)' \
+		SYNTH_BLACKBOXES=$(TOP_BLOCK) SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_NETLIST=$@ \
+		SYNTH_REPORTS=$(EQUIV_TOP_B0_DIR)/reports SYNTH_STAGES=$(EQUIV_TOP_B0_DIR)/check/in/stages)
 
 # NETLIST
 # $(call equiv_netlist,DIR,DATABASE) writes DIR/netlist.v from a stage's database.
@@ -74,3 +87,7 @@ equiv-part: build/vlrb_part/$(EQUIV_PART_FROM).odb $(EQUIV_PART_DIR)/synth.v
 equiv-top: build/vlrb_top/$(EQUIV_TOP_FROM).odb $(EQUIV_TOP_DIR)/synth.v
 	@$(call equiv_netlist,$(EQUIV_TOP_DIR),build/vlrb_top/$(EQUIV_TOP_FROM).odb)
 	@$(call equiv_prove,$(EQUIV_TOP_DIR),$(TOP),$(TOP_LIB_SLOW),--blackbox $(TOP_BLOCK) $(TOP_RTL),clk pclk,$(TOP_DIR)/synth.v)
+
+equiv-top-b0: build/vlrb_top_b0/final.odb $(EQUIV_TOP_B0_DIR)/synth.v
+	@$(call equiv_netlist,$(EQUIV_TOP_B0_DIR),build/vlrb_top_b0/final.odb)
+	@$(call equiv_prove,$(EQUIV_TOP_B0_DIR),$(TOP),$(TOP_LIB_SLOW),--blackbox $(TOP_BLOCK) $(TOP_RTL),clk pclk,$(TOP_DIR)/synth.v)
