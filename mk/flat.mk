@@ -1,13 +1,18 @@
 # FLAT TIMING AND THE CORE CLOCK ACROSS BOTH LEVELS
 # This file is read before the Makefile names the levels, so the paths that the
 # rules need are set here.
-FLAT_DIR := build/flat
 FLAT_TOP := vlrb_top
 FLAT_PART := vlrb_part
 FLAT_PARTS := u_part0 u_part1 u_part2 u_part3
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_SDC := $(wildcard constraints/$(FLAT_TOP).*.sdc)
+
+# The level is A0's top (vlrb_top) or B0's (vlrb_top_b0), each from its own
+# build folder and constraints, into build/flat and build/flat_b0. B0 has a
+# final stage only.
+FLAT_LEVEL ?= $(FLAT_TOP)
+FLAT_DIR := build/flat$(patsubst $(FLAT_TOP)%,%,$(FLAT_LEVEL))
+FLAT_SDC := $(sort $(wildcard constraints/$(FLAT_TOP).*.sdc constraints/$(FLAT_LEVEL).*.sdc))
 FLAT_SCRIPTS := flow/lib.tcl flow/route_lib.tcl flow/flat_timing.tcl
 
 # The specification's limits for the core clock
@@ -22,11 +27,11 @@ FLAT_CLOCK_TREE ?= $(if $(filter cts route final,$(FLAT_TOP_FROM)),1,0)
 FLAT_RUN := $(FLAT_DIR)/$(FLAT_TOP_FROM)
 FLAT_PART_NETLIST := build/$(FLAT_PART)/final.v
 FLAT_PART_SPEF := build/$(FLAT_PART)/final.spef
-FLAT_TOP_DATABASE := build/$(FLAT_TOP)/$(FLAT_TOP_FROM).odb
-FLAT_TOP_REPORT := build/$(FLAT_TOP)/reports/$(FLAT_TOP_FROM).txt
+FLAT_TOP_DATABASE := build/$(FLAT_LEVEL)/$(FLAT_TOP_FROM).odb
+FLAT_TOP_REPORT := build/$(FLAT_LEVEL)/reports/$(FLAT_TOP_FROM).txt
 ifeq ($(FLAT_TOP_FROM),final)
-FLAT_TOP_NETLIST := build/$(FLAT_TOP)/final.v
-FLAT_TOP_SPEF := build/$(FLAT_TOP)/final.spef
+FLAT_TOP_NETLIST := build/$(FLAT_LEVEL)/final.v
+FLAT_TOP_SPEF := build/$(FLAT_LEVEL)/final.spef
 FLAT_TOP_MADE :=
 FLAT_INPUTS := $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 else
@@ -49,7 +54,7 @@ FLAT_LATE_FILL_STAGES := 12
 FLAT_ENV = $(LAYOUT_ENV) DESIGN=$(FLAT_TOP) FLAT_PARTS='$(FLAT_PARTS)' FLAT_MODES='$(FLAT_MODES)' \
 	FLAT_CORNERS='$(FLAT_CORNERS)' FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
-	SDC_FUNC=constraints/$(FLAT_TOP).func.sdc SDC_SHIFT=constraints/$(FLAT_TOP).shift.sdc \
+	SDC_FUNC=constraints/$(FLAT_LEVEL).func.sdc SDC_SHIFT=constraints/$(FLAT_LEVEL).shift.sdc \
 	CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
 
 flat_timing_files = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/reports/timing.$(mode).$(corner).txt))
