@@ -37,3 +37,43 @@ top-b0-trial-fails:
 		fi; \
 	done; \
 	[ $$missed -eq 0 ] || { echo "$$missed change count cases went wrong"; exit 1; }
+
+# B0 ECO STAGE
+# One stage on A0's final database, which it reads and never rebuilds. It
+# writes its own final database, netlist, extraction and reports, and fails
+# when the changes break the frozen rules.
+B0_DIR := build/vlrb_top_b0
+B0_START := build/vlrb_top/final.odb
+B0_SDC_SHIFT := constraints/vlrb_top_b0.shift.sdc
+B0_HOOKS := tools/b0_hooks.tcl
+B0_IN := flow/lib.tcl flow/route_lib.tcl flow/vlrb_top/setup.tcl flow/vlrb_top/b0_changes.tcl \
+	flow/vlrb_top_b0/lib.tcl flow/vlrb_top_b0/eco.tcl tools/layout_hooks.tcl $(B0_HOOKS) \
+	$(wildcard constraints/vlrb_top.*.sdc) $(B0_SDC_FUNC) $(B0_SDC_SHIFT)
+B0_ENV = $(TOP_ENV) BUILD_DIR=$(B0_DIR) SDC_FUNC=$(B0_SDC_FUNC) SDC_SHIFT=$(B0_SDC_SHIFT) \
+	B0_START=$(B0_START) B0_HOOKS=$(B0_HOOKS) \
+	B0_CHANGE_LIMIT_PCT=$(B0_CHANGE_LIMIT_PCT)
+
+.PHONY: top-b0 top-b0-final
+top-b0: $(B0_DIR)/final.gds
+top-b0-final: $(B0_DIR)/final.odb
+
+$(B0_DIR)/final.hash: $(B0_START) $(B0_IN) FORCE
+	@$(call hash_inputs,$@,$(B0_START) $(B0_IN),$(DONT_USE) $(B0_CHANGE_LIMIT_PCT))
+
+$(B0_DIR)/final.odb: $(B0_DIR)/final.hash
+	@$(call run_layout,flow/vlrb_top_b0/eco.tcl,$(B0_DIR)/logs/eco.log,$(B0_ENV))
+	@cat $(B0_DIR)/reports/changes.txt
+
+# GDS, merged as each level's is
+$(B0_DIR)/final.gds: $(B0_DIR)/final.odb flow/merge_gds.py build/vlrb_part/final.gds
+	@echo 'gds: $@'
+	@python3 flow/merge_gds.py --def $(B0_DIR)/final.def --top $(TOP) \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEF_FILES) --gds $(KIT_GDS_FILES) --blocks build/vlrb_part/final.gds \
+		--empty 'fakeram7_.*' --out $@ > $(B0_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(B0_DIR)/logs/gds.log; exit 1; }
+	@{ echo '# sha256 of the merged GDS, written by make top-b0'; sha256sum $@; } > $@.sha256
+
+# The committed digest of B0's GDS, which sign-off's rebuilt check holds
+# against a fresh build
+.PHONY: top-b0-digest
+top-b0-digest: $(B0_DIR)/final.gds
+	@mkdir -p runs/digests && cp $(B0_DIR)/final.gds.sha256 runs/digests/vlrb_top_b0.gds.sha256
