@@ -77,3 +77,17 @@ $(B0_DIR)/final.gds: $(B0_DIR)/final.odb flow/merge_gds.py build/vlrb_part/final
 .PHONY: top-b0-digest
 top-b0-digest: $(B0_DIR)/final.gds
 	@mkdir -p runs/digests && cp $(B0_DIR)/final.gds.sha256 runs/digests/vlrb_top_b0.gds.sha256
+
+# Picture of B0's east end, the north channel above u_part3 and the east
+# channel, drawn by OpenROAD from the final DEF
+B0_EAST_AREA := 480 90 685 310.23
+.PHONY: top-b0-picture
+top-b0-picture: doc/images/vlrb_top_b0_east.png
+
+doc/images/vlrb_top_b0_east.png: $(B0_DIR)/final.odb flow/picture_area.tcl
+	@echo 'picture: $@'
+	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES)' PICTURE_DEF=$(B0_DIR)/final.def \
+		PICTURE_PNG=$(B0_DIR)/east_full.png PICTURE_AREA='$(B0_EAST_AREA)' PICTURE_WIDTH=1000 \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture_area.tcl \
+		> $(B0_DIR)/logs/picture_east.log 2>&1 || { tail -n 20 $(B0_DIR)/logs/picture_east.log; exit 1; }
+	@convert $(B0_DIR)/east_full.png -resize '700x>' -colors 32 -strip $@
