@@ -39,4 +39,5 @@ top    trial global route  n/a        n/a       not run     12        not run  6
 top    ECO stage, run M    +22.6      0         +15.2 (FF)  0         0        67.8%  212,504 die        b0_trial
 top    final stage, run N  +15.1      0         +15.1 (FF)  0         0        67.5%  212,504 die        b0_trial
 top    B0 trial, run N     -15.9      n/a       not run     0         not run  67.5%  212,504 die        b0_trial
+top    B0 ECO, run F       +0.1       0         +11.0 (FF)  n/a       0        67.8%  212,504 die        b0_eco
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================

@@ -1,0 +1,288 @@
+B0 ECO
+======
+
+B0 is a scripted stage on A0's final top database (run P4 in the top's
+routing record). It reads that database with the B0 constraints, in which
+the link inputs and all four lane buses have 340 ps outside instead of 270,
+moves the 522 ``lane3_*`` ports to the upper east edge as the pin-move trial
+does, rebuffers the port paths, routes the changed nets incrementally,
+extracts and reports as A0's final stage does, and merges a GDS. It is run
+by ``make top-b0`` (``flow/vlrb_top_b0/eco.tcl``) and writes only into
+``build/vlrb_top_b0/``. A0's stages are read, never rebuilt.
+
+All runs below were made at 4 threads on the same A0 database (sha256
+``536263c4...``). Slack is in ps, setup at the slow corner and hold at the
+fast one, on extracted wires read back as SPEF for each corner, as the final
+stage and the sign-off read them.
+
+Cause
+-----
+
+We timed A0's final database with the B0 budgets before moving anything. A0
+itself then misses by 54.3 ps on 1,043 link inputs and by 39.7 ps on two
+lane 0 and 1 outputs. The lane 3 bits meet by 0.7 ps, and only because their
+pins are next to ``u_part3``. Every failing path has the same shape, a port
+buffer followed by a chain of up to six hold buffers that A0's route stage
+added, each 28 to 47 ps at the slow corner. A link input in A0, timed with
+the B0 constraints in a session of its own on A0's final database and
+extraction::
+
+    rsp0_data[223] (in)                          944.0
+    input91052/Y (BUFx2_ASAP7_75t_R)     58.6   1007.8
+    hold121074/Y (BUFx2_ASAP7_75t_R)     42.2   1053.6
+    hold99982/Y (BUFx4_ASAP7_75t_R)      39.8   1093.5
+    hold99983/Y (BUFx4_ASAP7_75t_R)      40.8   1134.4
+    hold99984/Y (BUFx2_ASAP7_75t_R)      30.2   1164.7
+    hold118643/Y (BUFx2_ASAP7_75t_R)     28.4   1193.2
+    hold118644/Y (BUFx2_ASAP7_75t_R)     28.6   1221.9
+    slack (VIOLATED)                            -54.3
+
+The budgets left hold untouched, and A0 keeps 32.3 ps of hold on the link
+inputs and 53.5 ps on the lane 3 outputs, so part of each chain can go. The
+lane 3 bits hold 2,743 buffers in A0, about five a bit, all in the north
+channel above ``u_part3``. The pin-move trial kept them and added
+repeaters on the new 200 um route, which is why it missed by 57 ps on the
+data bits and 79 ps on ``lane3_valid`` (run O). The new route adds delay at
+both corners, so lane 3 can give up most of its hold buffers.
+
+``lane3_valid`` has a second cause. Its first buffer stood at A0's pin
+(x = 597 um), 60 um west of the valid gate, so the gate drove a wire back
+west before the route turned east. That buffer now moves beside the gate.
+Its synchronizer is still clocked 34 ps after the mean arrival, which no
+ECO may change, but the valid meets by 16.2 ps with it.
+
+What the stage does
+-------------------
+
+* It writes the instance list of A0 and reads A0's timing with the B0
+  budgets.
+* Each failing link and lane 0 to 2 end loses hold buffers, the slowest
+  first, until its estimated setup slack reaches 5 ps or its estimated hold
+  slack would fall under 15 ps. Each buffer taken out is reckoned to cost
+  0.45 of its slow-corner delay in hold slack. The port buffers stay.
+* It lifts the hard blockages of the B0 area, where A0 keeps 769 whole rows
+  with their taps and rails, and moves the ``lane3_*`` pins as the trial
+  does, onto M4 from y = 98.4 to 303.6 um.
+* In each lane 3 chain the port buffer and the next buffer become
+  ``BUFx12f`` repeaters along the route, east in the north channel and south
+  in the east channel. The strongest of the remaining buffers stays where A0
+  put it to drive the first leg (30% of the route behind a ``BUFx4``, 22%
+  behind a ``BUFx2``), with the buffer nearest ``u_part3`` when that one
+  comes first. The others come out.
+* Every other cell is held and locked, so that legalization moves only the
+  moved buffers. The edited nets lose their wires and are routed again by an
+  incremental global route and the detailed router.
+* Ends that still miss lose one more hold buffer where hold allows (a second
+  cut), and the router runs again.
+* The repair in rounds on extracted wires then works on the chains of the
+  ports that still miss setup or a 10 ps hold margin, with every other cell
+  held, without cell moves and without the finish of setup repair, which
+  may change the clock tree.
+* Lane 3 repeaters whose port has less than 12 ps in hand take their SLVT
+  twins, which changes no further instance (see Flat timing below). An end
+  that still misses takes the SLVT twin of its slowest chain buffer.
+* Fill, DRC, wiring, antenna and placement checks follow, then the change
+  count, the final database, netlist and extraction, and the report
+  ``reports/final.txt`` with the counter's figures (``changed_instances``,
+  ``changes_changed_pct`` and the rest). The stage fails when the count is
+  over 5% or when a clock cell changed or a register was added.
+
+Results
+-------
+
+Runs:
+
+* A, repeaters at the middle of the route, repair free on every port chain
+* B, repeaters at a third and two thirds, repair only on the chains that
+  still miss
+* C, the first leg sized by the kept buffer's strength, repair without cell
+  moves
+* D, as C with the SLVT step, which stopped because the held cells were
+  still dont_touch
+* E, as D with the SLVT step after the hold is released
+* F, as E with the lane 3 margin for flat timing (the committed script)
+
+================================  ========  ========  ========  ========  ========  ========
+Figure                            A0        A         B         C         E         F
+================================  ========  ========  ========  ========  ========  ========
+``lane3`` data, after the move    +0.7      -97.9     -37.5     -16.2     -16.2     -16.2
+``lane3_valid``, after the move   +7.6      -151.5    +4.4      +16.0     +16.0     +16.0
+links, after the first cut        -54.3     -38.1     -36.5     -36.8     -36.8     -36.8
+``lane3`` data, final             +0.7      -77.1     -0.9      +0.4      +0.4      +4.1
+``lane3_valid``, final            +7.6      -139.7    +4.1      +16.2     +16.2     +16.2
+lanes 0 to 2, final               -39.7     +5.4      +5.0      +5.0      +5.0      +5.0
+links, final                      -54.3     -22.1     -0.4      -0.8      +0.1      +0.1
+setup WNS, final                  -54.3     -139.7    -0.9      -0.8      +0.1      +0.1
+setup TNS, final                  -39,855   -6,651    -2.0      -1.2      0         0
+hold WNS                          +17.4     +10.9     +10.9     +11.0     +11.0     +11.0
+changed instances                           5,468     4,088     4,067     4,070     4,070
+share of 82,192                             6.65%     4.97%     4.95%     4.95%     4.95%
+================================  ========  ========  ========  ========  ========  ========
+
+A0's column is A0's final database timed with the B0 constraints. Run A's
+final figures are from its report after repair. The stage then failed on the
+count, and make deleted its database. Runs C, D, E and F gave the same
+figures at every step that they share, so the stage repeats at 4 threads.
+
+From ``build/vlrb_top_b0/reports/final.txt`` of run F::
+
+    slow_setup_wns_ps 0.1
+    fast_hold_wns_ps 11.0
+    drc_violations 0
+    clock_cells_added 0
+    lane3_data_wns_ps 4.1
+    lane3_valid_slack_ps 16.2
+    lane0_2_wns_ps 5.0
+    links_wns_ps 0.1
+    changed_instances 4070
+    changes_changed_pct 4.95
+    changes_change_limit within 4070 of 4109
+
+The counter's figures of run F:
+
+================================  =========
+Change                            Instances
+================================  =========
+buffers added                     8
+buffers removed                   2,536
+resized (SLVT twins included)     1,319
+moved                             1,260
+changed, counted once             4,070
+allowed (5% of 82,192)            4,109
+clock cells changed or added      0
+registers added                   0
+================================  =========
+
+The stage listed 2,540 buffers for removal: 1,418 in link and lane 0 to 2
+chains, 1,059 in lane 3 chains and 63 in the second cut. The counter finds
+2,536 of them gone. The lane 3 chains now hold 1,673 buffers, 415 chains of
+three and 107 of four, against 2,743 in A0. Sign-off's frozen check counts
+the same 8, 2,536, 1,319 and 1,260.
+
+Lane 3 paths
+------------
+
+The worst data bit before the move, in A0 with the B0 budgets (from
+``reports/a0.lane3_paths.txt``)::
+
+    u_part3/lane_data[409] (vlrb_part)           639.5
+    output93910/Y (BUFx2_ASAP7_75t_R)    28.8    668.6
+    hold126365/Y (BUFx4_ASAP7_75t_R)     39.3    708.0
+    hold127924/Y (BUFx4_ASAP7_75t_R)     40.8    748.8
+    hold103203/Y (BUFx2_ASAP7_75t_R)     30.3    779.2
+    hold129374/Y (BUFx2_ASAP7_75t_R)     28.6    807.8
+    hold129375/Y (BUFx2_ASAP7_75t_R)     55.3    863.2
+    lane3_data[409] (out)                        864.4
+    slack (MET)                                    0.7
+
+The worst after the ECO (from ``reports/final.lane3_paths.txt``). Repair
+sized its two repeaters down to SLVT ``BUFx3`` and put a buffer of its own
+at the port, and the first leg is driven by A0's output buffer::
+
+    u_part3/lane_data[376] (vlrb_part)           624.0
+    output93873/Y (BUFx2_ASAP7_75t_L)    48.6    673.0
+    hold124409/Y (BUFx3_ASAP7_75t_SL)    41.8    726.3
+    hold121868/Y (BUFx3_ASAP7_75t_SL)    36.8    776.3
+    load_slew135220/Y (BUFx2_ASAP7_75t_L) 61.5   854.3
+    lane3_data[376] (out)                        860.8
+    slack (MET)                                    4.1
+
+Route
+-----
+
+The first incremental global route of run F ended without overflow. The
+second cut's left one gcell edge a track over the adjusted capacity, and the
+repair rounds 61 edges 62 tracks over it, all within the layers' own
+capacity. Each detailed route ended with no violation, and the final DRC
+check found none. Counted from the routed segments of the lane 3 chain nets
+in the final DEF:
+
+=============================  =====  ===========
+Cut                            Layer  Lane 3 nets
+=============================  =====  ===========
+north channel at x = 673 um    M2     137
+                               M4     143
+                               M6     105
+east channel at y = 293 um     M3     159
+                               M5     140
+                               M7     116
+east channel at y = 200 um     M3     92
+                               M5     81
+                               M7     71
+=============================  =====  ===========
+
+No other net crosses these cuts. The lane 3 nets take 113.4 mm of wire, 14.8
+mm of it on M2. As the trial found, the router puts about a third of the bus
+on M2 along the north channel.
+
+.. image:: ../doc/images/vlrb_top_b0_east.png
+
+The picture (``make top-b0-picture``) shows the east end of the top from
+x = 480 um, with the north channel above ``u_part3`` and the east channel
+down to the south strip.
+
+Checks
+------
+
+* Equivalence of the final netlist with the RTL (``make equiv-top-b0``):
+  equivalent, exit 0 after 18 s.
+* Sign-off's frozen check (``signoff run signoff/vlrb_top_b0.toml --only
+  frozen``): pass on run F, 4 of 4 items (ports, logic, clock tree and
+  outline unchanged) in 597 s, with 8 cells added, 2,536 removed, 1,319
+  resized, 1,260 moved and 9,979 nets rerouted. It passed on runs C and E
+  as well.
+* Flat timing across both levels (``make flat-timing
+  FLAT_LEVEL=vlrb_top_b0``): fails at -4.9 ps setup at the slow corner
+  (TNS -150.7 ps), see below. Hold is +5.0 ps at the fast corner, and the
+  shift mode meets.
+* The clock across both levels (``make clock-skew FLAT_LEVEL=vlrb_top_b0``):
+  pass, with 579.8 ps of insertion and 72.8 ps of skew over the flops at the
+  slow corner (limits 640 and 120).
+* ``signoff validate signoff/vlrb_top_b0.toml``: valid.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing counts the port budgets from the mean arrival over the flops of
+both levels, 541.0 ps at the slow corner against the top's 550.8 ps, so the
+lane outputs read about 10 ps worse there and the link inputs about 10 ps
+better. On run E it failed at -8.6 ps (TNS -365.5 ps) on lane 3 data bits,
+while the top alone met. Run F gives every lane 3 port with less than 12 ps
+its SLVT repeaters for no further change (220 repeaters of 110 ports),
+which took the top's lane 3 slack from +0.4 to +4.1 ps. Flat timing still
+fails on run F by 4.9 ps, on lane 3, lane 1 and lane 0 data outputs::
+
+    u_part3/u_rel_read.lane_data_n[376] -> lane3_data[376]   -4.9
+    u_part1/u_rel_read.lane_data_n[435] -> lane1_data[435]   -4.0
+    u_part0/u_rel_read.lane_data_n[506] -> lane0_data[506]   -3.7
+
+Lanes 0 to 2 meet by 5.0 ps at the top, and 93 of their ends have less than
+10 ps in hand (counted on run E, which run F leaves as it is there). Their
+chains are A0's, so each would cost at least one more change, and the stage
+stands at 4,070 of 4,109. This miss is open.
+
+Dropped
+-------
+
+These were the first two runs of the stage, stopped early.
+
+* Reading A0's SPEF at the start and extracting later: the timer kept the
+  SPEF's parasitics for the nets that the stage had rebuilt, and the moved
+  bits read -1,002 ps. The stage now writes and reads a SPEF after every
+  extraction.
+* Extraction alone, without reading it back: the timer did not take it up,
+  and A0 read -61.6 ps setup and -23.3 ps hold, against -54.3 and +17.4
+  from its own SPEF.
+
+Not run
+-------
+
+* No whole sign-off run, by rule while A0's sign-off runs on this machine.
+  Of the sign-off checks only ``frozen`` ran. Slack, electrical, clocks,
+  placement, routing, antenna, DRC, LVS, IR and the rest are unchecked on
+  B0. B0's GDS was merged and its digest committed, but the rebuilt check
+  was not run.
+* The scan shift, B0's views, CI and the protocol models were not run on B0.
+* The stage times the functional mode alone. The shift mode was timed only
+  in flat timing.
+
