@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] b0_changes.tcl]
+source [file join [file dirname [info script]] .. vlrb_top_b0 lib.tcl]
 
 read_platform slow
 
@@ -67,30 +68,7 @@ while {[llength $pending]} {
 }
 
 # INSTANCE LISTS
-proc instance_kind {inst clock_cells} {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[dict exists $clock_cells [$inst getName]]} { return clock }
-    if {[$master isBlock]} { return block }
-    if {[regexp {^(FILLER|DECAP)} $name]} { return filler }
-    if {[regexp {^TAPCELL} $name]} { return tap }
-    if {[regexp {DFF|^SDF|^DHL|^DLL} $name]} { return register }
-    if {[regexp {^(BUF|HB)} $name]} { return buffer }
-    return logic
-}
-
 # Fillers are left out, since every change of placement takes and gives them.
-proc write_instances {file clock_cells} {
-    set channel [open $file w]
-    foreach inst [[db_block] getInsts] {
-        set kind [instance_kind $inst $clock_cells]
-        if {$kind eq "filler"} continue
-        lassign [$inst getLocation] x y
-        puts $channel [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] $kind] \t]
-    }
-    close $channel
-}
-
 write_instances $::build_dir/instances_a0_$stage.tsv $clock_cells
 set fillers [llength [insts_of_master FILLER*]]
 remove_fillers
