@@ -1,8 +1,9 @@
 B0 ECO
 ======
 
-B0 is a scripted stage on A0's final top database (run P4 in the top's
-routing record). It reads that database with the B0 constraints, in which
+B0 is a scripted stage on A0's final top database. Runs A to F were made
+on run P4 of the top's routing record, and run G on run P5, A0's final
+database. It reads that database with the B0 constraints, in which
 the link inputs and all four lane buses have 340 ps outside instead of 270,
 moves the 522 ``lane3_*`` ports to the upper east edge as the pin-move trial
 does, rebuffers the port paths, routes the changed nets incrementally,
@@ -10,7 +11,7 @@ extracts and reports as A0's final stage does, and merges a GDS. It is run
 by ``make top-b0`` (``flow/vlrb_top_b0/eco.tcl``) and writes only into
 ``build/vlrb_top_b0/``. A0's stages are read, never rebuilt.
 
-All runs below were made at 4 threads on the same A0 database (sha256
+Runs A to F were made at 4 threads on the same A0 database (sha256
 ``536263c4...``). Slack is in ps, setup at the slow corner and hold at the
 fast one, on extracted wires read back as SPEF for each corner, as the final
 stage and the sign-off read them.
@@ -273,6 +274,45 @@ These were the first two runs of the stage, stopped early.
 * Extraction alone, without reading it back: the timer did not take it up,
   and A0 read -61.6 ps setup and -23.3 ps hold, against -54.3 and +17.4
   from its own SPEF.
+
+Run G, on P5
+------------
+
+A0's final database became run P5 of the top's routing record, in which
+the tag SRAMs' straps join the strip's grid and the crossbar band's rows are
+filled. The stage ran unchanged on it (``make top-b0``, 4 threads, start
+sha256 ``35f822cb...``). From ``build/vlrb_top_b0/reports/final.txt``::
+
+    setup_wns_ps 0.0
+    hold_wns_ps 11.1
+    lane3_data_wns_ps 12.0
+    lane3_valid_slack_ps 36.8
+    lane0_2_wns_ps 5.0
+    links_wns_ps 0.0
+    hold_buffers_removed 2178
+    drc_violations 0
+    change_limit within 3565 of 3742
+
+==============================  ================  ================
+Figure                          F (on P4)         G (on P5)
+==============================  ================  ================
+A0 instances without fillers    82,192            74,845
+changed instances               4,070 (4.95%)     3,565 (4.76%)
+removed, resized, moved, added  2,536, 1,319,     2,178, 1,248,
+                                1,260, 8          1,214, 4
+setup WNS at the top            +0.1 ps           0.0 ps
+hold WNS at the top             +11.0 ps          +11.1 ps
+``lane3`` data, valid           +4.1, +16.2 ps    +12.0, +36.8 ps
+flat timing, setup              -4.9 ps           -4.3 ps (TNS -293.6)
+clock check, insertion, skew    579.8, 72.8 ps    577.4, 64.9 ps
+frozen check                    pass, 4 of 4      pass, 4 of 4
+equivalence                     equivalent        equivalent
+==============================  ================  ================
+
+The top meets the B0 budgets with no slack to spare on the links, and flat
+timing still misses on lane 3 data outputs (``lane3_data[239]`` the worst),
+for the reason given above. The picture shows run G. The committed B0 GDS
+digest is run G's.
 
 Not run
 -------
