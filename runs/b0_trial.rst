@@ -585,8 +585,8 @@ Left and unchecked
 * Hold and the shift mode in the trial, the ECO's detailed route and
   extraction were not run.
 
-Run O, on the final top of this pass
-------------------------------------
+Run O, on P4
+------------
 
 Runs L to N came into the A0 scripts together with the tag SRAM grids and
 the port register balance, on the new top netlist (run P4 in the top's
@@ -624,3 +624,42 @@ every one. We have not traced why the new netlist's route stage buffered
 these paths so much more than N's, nor where lane 3's synchronizer stands
 against the mean clock arrival on P4. The trial's miss stays in the pending
 file with these figures.
+
+Run Q, on P5
+------------
+
+P5 joins the tag SRAMs' straps to the strip's grid and lifts the crossbar
+band's strap blockages after placement (see the top's routing record). The
+trial on its final database, at 4 threads, from
+``build/b0_trial/reports/b0_trial_final.txt``::
+
+    lane3_buffers_a0 2987
+    a0_lane3_data_wns_ps 29.2
+    a0_lane3_valid_slack_ps -24.6
+    moved_overflow_Total 0
+    moved_lane3_data_wns_ps -21.4
+    moved_lane3_valid_slack_ps -42.6
+    changes_cells_added_buffer 786
+    changes_cells_resized 2989
+    changes_clock_cells_changed 0
+    changes_registers_added 0
+    changes_change_limit exceeded 3775 of 3742
+
+==================================  ===========  ===========  ===========
+Figure                              N            O (P4)       Q (P5)
+==================================  ===========  ===========  ===========
+A0 instances without fillers        72,030       82,192       74,845
+A0 buffers of the lane 3 paths      1,092        2,743        2,987
+changed instances                   1,617        3,272        3,775
+share of the instances              2.24%        3.98%        5.04%
+moved ``lane3`` data                -15.9 ps     -57.2 ps     -21.4 ps
+moved ``lane3_valid``               -6.6 ps      -78.6 ps     -42.6 ps
+==================================  ===========  ===========  ===========
+
+On P5 the trial changes 33 instances more than the 3,742 that 5% allows,
+and the lane 3 paths miss by 21.4 ps (data) and 42.6 ps (valid). Nearly
+all of the count is repair resizing every A0 buffer of the lane 3 paths
+(2,989 of 3,775), and that number follows how many buffers the A0 route
+stage put into those paths (1,092 in N, 2,987 in P5). ``lane3_valid``
+misses by 24.6 ps in A0 already with the B0 budgets. These stand as the
+trial's miss in the pending file.

@@ -39,5 +39,14 @@ top    trial global route  n/a        n/a       not run     12        not run  6
 top    ECO stage, run M    +22.6      0         +15.2 (FF)  0         0        67.8%  212,504 die        b0_trial
 top    final stage, run N  +15.1      0         +15.1 (FF)  0         0        67.5%  212,504 die        b0_trial
 top    B0 trial, run N     -15.9      n/a       not run     0         not run  67.5%  212,504 die        b0_trial
+part   detailed route      +1.6       0         +2.9 (FF)   0         0        67.3%  30,591 die         part_route
+top    route, run P1       not run    not run   not run     1         not run  n/a    212,504 die        top_route
+top    ECO stage, run P2   +15.2      0         +17.2 (FF)  0         0        67.8%  212,504 die        top_route
+top    route, run P3       not run    not run   not run     1         not run  n/a    212,504 die        top_route
+top    ECO stage, run P4   +15.7      0         +17.4 (FF)  0         0        67.9%  212,504 die        top_route
+top    B0 trial, run O     -78.6      n/a       not run     0         not run  67.9%  212,504 die        b0_trial
 top    B0 ECO, run F       +0.1       0         +11.0 (FF)  n/a       0        67.8%  212,504 die        b0_eco
+top    ECO stage, run P5   +26.8      0         +15.0 (FF)  0         0        67.5%  212,504 die        top_route
+top    B0 trial, run Q     -42.6      n/a       not run     0         not run  67.5%  212,504 die        b0_trial
+top    B0 ECO, run G       0.0        0         +11.1 (FF)  n/a       0        67.5%  212,504 die        b0_eco
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================

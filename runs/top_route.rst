@@ -224,9 +224,9 @@ Runs P1 to P4, supply grid, port balance and B0 room
 This pass changed the top in three ways, each for a miss of the sign-off
 run on G3c or of the B0 trial:
 
-* a supply grid of its own for each skid tag SRAM, whose M7 straps are
-  supply pins (the top's IR record), and no M6 strap in the 5 um band just
-  under the partitions;
+* a supply grid of its own for each skid tag SRAM (the top's IR record),
+  with M5 to M7 straps and M7 pins in P1 to P4 and M5 straps alone in P5,
+  and no M6 strap in the 5 um band just under the partitions;
 * port registers balanced to the mean clock arrival in the tree and ECO
   stages (the top's port skew record);
 * the A0 room for B0 of runs L to N in the B0 trial record: whole rows and
@@ -266,7 +266,7 @@ threads.
   SRAMs' new straps at a 0.96 um pitch cut 4.4 um of the band above link
   1's tag SRAMs into slivers. Only straps that reach the band count now.
 
-P4 is the top's final database of this pass (commit ``54c6626``), with
+P4 was first taken as the top's final database of this pass (commit ``54c6626``), with
 82,192 instances without fillers (15,046 of them taps, 1,521 in the B0
 area). The ECO stage took it from -82.7 ps to +11.8 ps and +15.7 ps in two
 passes. Router violations, antenna violations and slew and load misses
@@ -275,11 +275,53 @@ without case analysis are all 0. Flat timing across both levels passes
 check across both levels passes: insertion 580.0 ps at the slow corner,
 skew 72.8 ps over all flops of both levels.
 
+Run P5, the grid joined and the rows filled
+-------------------------------------------
+
+The whole sign-off run on P4 (see the top's sign-off record) failed LVS on
+two counts, and was stopped there:
+
+* ``opens``: VDD of a filler in the row just above link 1's tag SRAMs did
+  not reach the port. The tag SRAMs' own M6 and M7 straps had cut the
+  strip's straps around them, so each tag grid was an island fed only by
+  its own M7 pins, and the rail of the row above each tag pair lost its only
+  via stacks (PDN-0195). ``check_power_grid`` on P4's floorplan found 236
+  unconnected shapes.
+* ``wells``: 3,489 n-wells reached no tap. The crossbar band's blockages
+  under the M5 straps stayed through the route stage, so the fillers left
+  0.26 um gaps at every strap, and cut the band's rows into pieces of
+  5.4 um, most of them without a tap.
+
+In P5 the tag grid has M5 straps alone, at the same pitch, which join the
+strip's M6 straps above them, with a halo of 0.5 um, and no pin of its own.
+``check_power_grid`` finds no unconnected shape on P5's floorplan or final
+database, and the floorplan stage gives no PDN-0195. The band's blockages
+are lifted at the end of placement, once the cells are placed.
+
+From ``build/vlrb_top/reports/final.txt`` of P5 (commit ``bafd576``):
+
+==========================  ==============  ==============
+Figure                      P4              P5
+==========================  ==============  ==============
+placed setup WNS            -50.3 ps        -38.8 ps
+route global route          0               0
+route setup WNS             -72.6 ps        -75.8 ps
+ECO port balance, early     15, 4, 0        22, 0
+ECO passes                  2               1
+final setup WNS (SS)        +15.7 ps        +26.8 ps
+final hold WNS (FF)         +17.4 ps        +15.0 ps
+instances without fillers   82,192          74,845
+SLVT share                  8.1%            9.7%
+router DRC, limits          0, 0            0, 0
+==========================  ==============  ==============
+
+P5 is the top's final database of this pass.
+
 Open
 ----
 
-* The top's whole sign-off on P4 is recorded in the top's sign-off record.
-* The clock tree spreads the top's flops over 64 ps at the slow corner on
+* The top's whole sign-off on P5 is recorded in the top's sign-off record.
+* The clock tree spread the top's flops over 64 ps at the slow corner on
   P4, with link 0's input registers up to 20 ps after the mean. A late port
   register cannot be mended by a buffer, and the balance in the tree and
   ECO stages only counts them.
