@@ -1,0 +1,107 @@
+Top static IR drop
+==================
+
+The top is fed at its M7 supply pins, which sign-off takes as the feed
+points, and must keep its own static drop within 1.5% of the 0.63 V
+supply, so that the partition's own share (1.15% in its sign-off) fits in
+the 3% a rail. The whole sign-off run on run G3c (see "Top sign-off")
+failed ``ir`` at 4.63% on VDD and 4.24% on VSS.
+
+Where the drop was
+------------------
+
+We read that run's ``ir/VDD.voltage.csv`` and ``ir/VDD.current.csv``
+before changing the grid. The drop is not spread over the strip: of the
+2,083,968 pins only 11 are over 1.5%, all at or beside the four skid tag
+SRAMs (fakeram7_64x21) on the south edge.
+
+=====================================================  ========  ========
+Pin                                                    VDD drop  VSS drop
+=====================================================  ========  ========
+``u_link0.u_queue.g_bank[0].u_tag.u_macro``            29.2 mV   26.7 mV
+``u_link0.u_queue.g_bank[1].u_tag.u_macro``            25.7 mV   22.2 mV
+``u_link1.u_queue.g_bank[1].u_tag.u_macro``            21.7 mV   17.9 mV
+``u_link1.u_queue.g_bank[0].u_tag.u_macro``            17.2 mV   14.2 mV
+worst standard cell (a filler beside link 0's tags)    9.6 mV    9.6 mV
+=====================================================  ========  ========
+
+A tag SRAM is 5.51 x 11.2 um and drew 4.1 mW in the run's power analysis
+(``power/instances.tsv``), with the 0.4 mW that the limits add, about 7 mA.
+Its supply pins are 14 M4 rails a net, 0.096 um wide. The strip's M5 straps
+stand at a 5.4 um pitch, so one VDD strap crossed each tag SRAM and each
+rail met it through a single via. The current then climbed one 0.12 um M5
+strap to the M6 straps (three of them over the SRAM) and along M6 to the
+nearest M7 straps, 3.8 um away. The largest segment currents near the worst
+SRAM were 0.74 mA through each M4-M5 via, 2.9 mA through each M5-M6 via
+and 3.4 mA along M6 into M7. The 64x256 data SRAMs, four times larger and
+crossed by six straps each, stay under 1.5%.
+
+The map below bins the worst VDD drop in 2.5 um squares, on a scale up to
+1.5% (``make top-ir-map``, ``flow/ir_map.py``, from the G3c run). The dots
+inside the partitions are their instance pins.
+
+.. image:: ../doc/images/vlrb_top_ir_vdd_g3c.png
+   :width: 700
+
+What changed
+------------
+
+Each tag SRAM has a grid of its own (``tag_srams`` in
+``flow/vlrb_top/pdn.tcl``) with M5 straps at a 0.96 um pitch, so that each
+rail meets five VDD straps and a via on each, where it met one. The straps
+join the strip's M6 straps that cross the SRAM, and reach 0.5 um beyond it.
+The data SRAMs keep the strip's straps.
+
+The first version (runs P1 to P4 in the top's routing record) also had M6
+straps at 1.8 um and M7 straps at 2.7 um over each tag SRAM, with the M7
+straps made supply pins. Those straps cut the strip's M6 and M7 straps
+around the SRAM, so that each tag grid was an island fed only by its own
+pins, and the row just above each tag pair lost its only via stacks. LVS
+in the sign-off run on P4 found that row's rail open. The M5 straps alone
+join the strip's grid, and ``check_power_grid`` finds every shape
+connected (run P5).
+
+Results
+-------
+
+The whole sign-off run on P5 (see "Top sign-off")::
+
+    FAIL  ir           0 of 2 items passed, 5482 s
+            fail drop/VDD: 2.0262 % (at most 1.5), 12.8 mV at
+            u_link1.u_queue.g_bank[1].u_tag.u_macro (464.341, 5.424)
+            fail drop/VSS: 1.7951 % (at most 1.5), 11.3 mV at
+            u_link0.u_queue.g_bank[0].u_tag.u_macro (220.639, 5.424)
+    PASS  grid         7 of 7 items passed, 4931 s
+
+======================================  ===============  ===============
+Figure (from ``ir/*.voltage.csv``)      G3c              P5
+======================================  ===============  ===============
+worst drop, VDD                         29.2 mV (4.63%)  12.8 mV (2.03%)
+worst drop, VSS                         26.7 mV (4.24%)  11.3 mV (1.80%)
+tag SRAM pins over 1.5%                 4                3
+other pins over 1.5%                    7                0
+worst standard cell, VDD                9.6 mV           5.5 mV
+largest M4-M5 via current               0.74 mA          0.24 mA
+largest M6 to M7 current near a tag     3.4 mA           3.0 mA
+======================================  ===============  ===============
+
+The map on P5, on the same scale:
+
+.. image:: ../doc/images/vlrb_top_ir_vdd_p5.png
+   :width: 700
+
+The rails and their vias now carry a third of what they did, and no
+standard cell is over 0.9%. What is left lies above M5: each tag SRAM's
+current still reaches M7 through the two or three strip M6 straps that cross
+it, and each of those through the one M6-M7 via array at the nearest M7
+strap, 2.7 to 3.0 mA in one array. The top therefore still misses its 1.5%
+at three of the four tag SRAMs, by up to 3.4 mV, and ``ir`` fails.
+
+Open
+----
+
+* The M6 to M7 step over the tag SRAMs. Straps of the tag grid's own on M6
+  or M7 cut the strip's straps around it (run P4), so the next attempt
+  should bring the strip's own straps there: M7 straps placed to cross every
+  tag SRAM, or the strip's M6 at a finer pitch over the tag rows alone.
+* The partition's share was not changed (1.15% in its own sign-off).
