@@ -134,3 +134,70 @@ DRC passed its three items. The deck ran on 442 of the die's 2,208
 windows, and 174,412 markers lie in 15 rules that stock blocks break too,
 which the check does not judge. The levels check found the partition's passing run on
 the same GDS and RTL.
+
+Whole run on P4, stopped
+------------------------
+
+The whole sign-off ran on run P4 of the top's routing record (commit
+``54c6626``, ``-j 10``), the first top with the tag SRAM grids, the port
+register balance and the A0 room for B0. LVS failed after 70 minutes::
+
+    FAIL  lvs          5 of 7 items passed, 4175 s
+            fail wells: 3489 n-wells reach no tap (fill every row): 506.196,90.99 um,
+            506.196,89.37 um, 506.196,88.29 um, 506.196,86.67 um, 506.196,86.13 um and 3484 more
+            fail opens: 1 of 72839 nets open: VDD (FILLER_49_8416/VDD on M1 at 454.518 13.230 um
+            does not reach port VDD)
+
+The run was stopped there, so that a whole run on the mended top could
+start. Lock, rebuilt, structure, placement, equiv, crossings, bench,
+coverage, rtl, gatesim, mutants and power had passed. The timing sessions
+had written their reports: func setup +11.6 ps at SS and hold +17.0 ps at
+FF (``timing/func/*/sta.tsv``), which no check judged. The causes and the
+mends are in the top's routing record (run P5).
+
+Whole run on P5
+---------------
+
+The whole sign-off ran on run P5 of the top's routing record (commit
+``48e23c1``, ``signoff run signoff/vlrb_top.toml -j 12 --record``), with
+the partition's passing database and GDS. From its log::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 3234 s
+    PASS  drc          3 of 3 items passed, 4175 s
+    PASS  grid         7 of 7 items passed, 4931 s
+    FAIL  ir           0 of 2 items passed, 5482 s
+            fail drop/VDD: 2.0262 % (at most 1.5), 12.8 mV at
+            u_link1.u_queue.g_bank[1].u_tag.u_macro (464.341, 5.424)
+            fail drop/VSS: 1.7951 % (at most 1.5), 11.3 mV at
+            u_link0.u_queue.g_bank[0].u_tag.u_macro (220.639, 5.424)
+    PASS  electrical   13 of 13 items passed, 5851 s
+    PASS  slack        42 of 42 items passed, 5854 s
+    PASS  clocks       16 of 16 items passed, 9571 s
+    PASS  sdc          21 of 21 items passed, 9578 s
+    PASS  routing      6 of 6 items passed, 10533 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL vlrb_top (not signed off): 29 passed; failed: ir; not
+    applicable: frozen, antenna, faults, record
+
+It ran for 2 h 56 min at 12 jobs. ``clocks`` passes now, with port skew at
+31.0 ps against 33.8 ps, and the die area goal passes (212,504 against
+218,000 um2). Only ``ir`` fails.
+
+=========================  =================  =================
+Figure                     G3c                P5
+=========================  =================  =================
+setup slack, worst corner  +14.8 ps           +10.5 ps
+hold slack, worst corner   +14.7 ps           +12.1 ps
+static IR drop             4.63% VDD,         2.03% VDD,
+                           4.24% VSS          1.80% VSS
+power                      377.1 mW           372.7 mW
+port skew                  51.1 ps (fails)    31.0 ps
+LVS, DRC, grid             pass               pass
+=========================  =================  =================
+
+Setup and hold are the worst of the timing sessions' reports
+(``timing/*/*/sta.tsv``), and power is the IR run's total. The IR miss is
+analysed in the top's IR record, and stands in the pending file.
+
