@@ -689,6 +689,14 @@ M5 crossing the SRAMs' M4 rails, and its supply pins are M6 straps. The top
 grid is M6 in the strip and M7 vertical straps over the whole die, which
 connect to the partitions' M6 pins, and its supply pins are M7 straps.
 
+The four skid tag SRAMs (``fakeram7_64x21``) draw about 7 mA each on 5.5 um
+of width, more than the strip's straps can carry into them. Each has M5
+straps of its own at a 0.96 um pitch across its M4 rails, and one more M7
+pair above it, placed where the current runs the shortest way along M6 to
+an M7 strap of each net. The M7 straps, those pairs included, run the full
+height of the die and are all supply pins. M6 to M7 vias use a 0.08 um cut
+pitch both ways, 48 nm between cuts against the rules' 45 nm.
+
 SLVT share
 ~~~~~~~~~~
 
