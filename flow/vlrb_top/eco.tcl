@@ -19,6 +19,26 @@ foreach flavor {R L SL} { lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASA
 proc extract_and_constrain {rules} {
     extract_parasitics -ext_model_file $rules
     read_constraints $::sdc_func
+    far_crossbar_margin set
+}
+
+# FAR CROSSBAR ENDS
+# The link broadcasts to the far partition (link 0 to u_part3, link 1 to u_part0)
+# are long buffered wires, where this extraction and sign-off's differ by up to
+# 33 ps an end, either way (run P5: the worst of their 1,040 ends read +40.2 ps
+# here and +10.3 ps in sign-off). Repair takes 20 ps more setup uncertainty at
+# their registers, and the reports leave it out.
+set far_crossbar_margin 20.0
+proc far_crossbar_margin {action} {
+    set pins [get_pins -quiet {u_xbar.g_link\[0\].g_part\[3\].*/CLK u_xbar.g_link\[1\].g_part\[0\].*/CLK}]
+    if {![llength $pins]} { error "eco: no far crossbar registers found" }
+    if {$action eq "set"} {
+        # The constraints' setup uncertainty is 3% of the period.
+        set uncertainty [expr {0.03 * [get_property [get_clocks clk] period] + $::far_crossbar_margin}]
+        set_clock_uncertainty -setup $uncertainty $pins
+    } else {
+        unset_clock_uncertainty -setup $pins
+    }
 }
 
 # TEST PORT TREES
@@ -76,6 +96,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 }
 
 # CHECKS
+far_crossbar_margin unset
 unset_case_analysis $test_ports
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 set limit_violations [regexp -all {VIOLATED} $limits]

@@ -31,7 +31,7 @@ set port_buffer BUFx2_ASAP7_75t_SL   ;# delay on an early port register's clock 
 set setup_margin 0
 set area_per_period 20
 set hold_margin 5                    ;# ps, for flat timing against the partitions' views
-set eco_passes 3                     ;# repair passes on the routed database
+set eco_passes 6                     ;# repair passes on the routed database
 set budgets_on_wires {cts route}    ;# stages that read the constraints again on new parasitics
 
 # ROUTING
