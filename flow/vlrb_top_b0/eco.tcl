@@ -53,11 +53,23 @@ report_lane3_paths $reports/a0.lane3_paths.txt
 # inputs and lane outputs, so each failing link and lane 0 to 2 end loses just
 # enough of its hold buffers to meet the setup aim, while its hold slack stays
 # above the hold aim.
+# Flat timing counts the port budgets from the mean clock arrival over the flops
+# of both levels, which lies about 10 ps before the top's own mean (541.0 against
+# 550.8 ps at the slow corner on run G of the B0 record), so an output reads
+# that much worse there and an input that much better. The lane outputs get that
+# offset on top of each aim.
 set setup_aim 5.0
 set hold_aim 15.0
+set flat_offset 10.0
+set lane_aim [expr {$setup_aim + $flat_offset}]
 set link_ports [ports_matching {rsp?_valid rsp?_tag* rsp?_data*}]
 set lane_ports [ports_matching {lane0_* lane1_* lane2_*}]
-set removed [shorten_chains [concat $link_ports $lane_ports] 1 hold* $setup_aim $hold_aim]
+proc merge_cuts {a b} {
+    set ports [dict merge [dict get $a ports] [dict get $b ports]]
+    return [dict create cells [concat [dict get $a cells] [dict get $b cells]] ports $ports]
+}
+set removed [merge_cuts [shorten_chains $link_ports 1 hold* $setup_aim $hold_aim] \
+    [shorten_chains $lane_ports 1 hold* $lane_aim $hold_aim]]
 set shortened [dict keys [dict get $removed ports]]
 set removed [dict get $removed cells]
 puts "b0: [llength $removed] hold buffers to come out of [llength $shortened] link and lane 0 to 2 chains"
@@ -258,8 +270,9 @@ report_lane3_paths $reports/moved.lane3_paths.txt
 # Ends that still miss on the extracted wires lose one more hold buffer where
 # their hold slack allows, and lane 3 chains their last spare buffer near
 # u_part3.
-set second [shorten_chains [concat $link_ports $lane_ports] 1 hold* $setup_aim $hold_aim 1]
-set second_lane3 [shorten_chains $order 2 * $setup_aim $hold_aim 1 1]
+set second [merge_cuts [shorten_chains $link_ports 1 hold* $setup_aim $hold_aim 1] \
+    [shorten_chains $lane_ports 1 hold* $lane_aim $hold_aim 1]]
+set second_lane3 [shorten_chains $order 2 * $lane_aim $hold_aim 1 1]
 set second_ports [concat [dict keys [dict get $second ports]] [dict keys [dict get $second_lane3 ports]]]
 set second [concat [dict get $second cells] [dict get $second_lane3 cells]]
 puts "b0: [llength $second] more buffers to come out of [llength $second_ports] chains"
@@ -279,17 +292,27 @@ if {[llength $second]} {
 # REPAIR IN ROUNDS
 # Repair on the extracted wires works on the chains of the ports that still miss
 # alone, with every other cell held, and routes each round incrementally.
+# The lane outputs are repaired first, to their aim with the flat offset, and the
+# link inputs then to theirs, so that no link chain is changed for a margin that
+# it does not need.
 set eco_setup_margin 0
 set eco_hold_margin 10
-set missing {}
-foreach port [concat $order $link_ports $lane_ports] {
-    set pin [get_ports $port]
-    if {[get_property $pin slack_max] < $eco_setup_margin || [get_property $pin slack_min] < $eco_hold_margin} {
-        lappend missing $port
+proc missing_ports {ports setup_margin} {
+    set missing {}
+    foreach port $ports {
+        set pin [get_ports $port]
+        if {[get_property $pin slack_max] < $setup_margin || [get_property $pin slack_min] < $::eco_hold_margin} {
+            lappend missing $port
+        }
     }
+    return $missing
 }
-puts "b0: [llength $missing] ports miss before repair"
-if {[llength $missing]} {
+set repaired 0
+foreach {ports margin} [list [concat $order $lane_ports] [expr {$eco_setup_margin + $flat_offset}] \
+                             $link_ports $eco_setup_margin] {
+    set missing [missing_ports $ports $margin]
+    puts "b0: [llength $missing] ports miss their aim of $margin ps before repair"
+    if {![llength $missing]} continue
     release_design $held
     set repair_cells {}
     set repair_nets {}
@@ -303,19 +326,20 @@ if {[llength $missing]} {
         foreach name [dict keys $valid_nets] { dict set repair_nets $name 1 }
     }
     set held [hold_design $repair_cells $repair_nets]
-    repair_held_in_rounds $rules $eco_setup_margin $eco_hold_margin $route_options
+    repair_held_in_rounds $rules $margin $eco_hold_margin $route_options
+    incr repaired
+}
+if {$repaired} {
     measure $rules $reports/repaired.spef
     port_figures $reports/repaired.txt
 }
 release_design $held
 
 # LANE 3 MARGIN
-# Flat timing counts the port budgets from the mean clock arrival over both
-# levels, about 10 ps before the top's own, so the lane outputs read about
-# 10 ps worse there. Lane 3's two repeaters have moved anyway, so wherever the
-# port has less than the flat margin in hand they take their SLVT twins, which
-# changes no further instance.
-set flat_margin 12.0
+# Lane 3's two repeaters have moved anyway, so wherever the port has less than
+# the flat offset and 2 ps in hand they take their SLVT twins, which changes no
+# further instance.
+set flat_margin [expr {$flat_offset + 2.0}]
 set swapped {}
 foreach port $order {
     if {[get_property [get_ports $port] slack_max] >= $flat_margin} continue
@@ -330,14 +354,16 @@ puts "b0: [llength $swapped] lane 3 repeaters swapped to SLVT"
 if {[llength $swapped]} { measure $rules $reports/margin.spef }
 
 # LAST PICOSECONDS
-# An end that repair leaves a few ps short takes the SLVT twin of the slowest
-# buffer of its chain, which keeps the footprint and the wires, while its hold
-# slack allows.
+# An end that repair leaves a few ps short of its aim takes the SLVT twin of the
+# slowest buffer of its chain, which keeps the footprint and the wires, while its
+# hold slack allows.
+set lane_ends [concat $order $lane_ports]
 for {set round 1} {$round <= 3} {incr round} {
     set late 0
-    foreach port [concat $order $link_ports $lane_ports] {
+    foreach port [concat $lane_ends $link_ports] {
         set pin [get_ports $port]
-        if {[get_property $pin slack_max] >= 0 || [get_property $pin slack_min] < $eco_hold_margin + 5} continue
+        set aim [expr {$port in $lane_ends ? $flat_offset : 0.0}]
+        if {[get_property $pin slack_max] >= $aim || [get_property $pin slack_min] < $eco_hold_margin + 5} continue
         set slowest ""
         foreach inst [lindex [port_chain $port] 0] {
             if {![is_buffer $inst] || ![regexp {_(R|L)$} [[$inst getMaster] getName]]} continue
