@@ -1,20 +1,29 @@
 # SIGN-OFF
-# Rebuilds both levels to GDS and their views, runs the sign-off command on the
-# partition and then on the top, one at a time, and then the project's own
-# checks. Every step runs, and the target fails if any of them failed.
+# Rebuilds both levels to GDS and their views, and B0 from A0's final top, runs
+# the sign-off command on the partition, the top and B0, one at a time, and then
+# the project's own checks on A0 and on B0. Every step runs, and the target
+# fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS := xcheck xcheck-fails bench-faults scan-shift scan-shift-fails flat-timing flat-timing-fails \
 	clock-skew clock-skew-fails check-floorplan check-floorplan-fails equiv-part equiv-top \
 	top-b0-trial top-b0-trial-fails
+B0_OWN_CHECKS := flat-timing clock-skew
 
-.PHONY: signoff own-checks digests
+.PHONY: signoff own-checks own-checks-b0 digests
 signoff:
-	$(MAKE) part-final part-views top-final
+	$(MAKE) part-final part-views top-final top-b0
 	@status=0; \
 	signoff run signoff/vlrb_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/vlrb_part --record || status=1; \
 	signoff run signoff/vlrb_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/vlrb_top --record || status=1; \
+	signoff run signoff/vlrb_top_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/vlrb_top_b0 --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-b0 || status=1; \
 	exit $$status
+
+# B0's own checks: its flat timing and clock across both levels, and the
+# equivalence of its netlist with the RTL
+own-checks-b0: equiv-top-b0
+	@$(MAKE) -k $(B0_OWN_CHECKS) FLAT_LEVEL=vlrb_top_b0
 
 own-checks: $(OWN_CHECKS)
 
