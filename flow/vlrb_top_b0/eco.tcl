@@ -62,6 +62,12 @@ set setup_aim 5.0
 set hold_aim 15.0
 set flat_offset 10.0
 set lane_aim [expr {$setup_aim + $flat_offset}]
+
+# Lane 3's new route, 300 um and more along the north channel and down the
+# east edge, read 14 ps slower in an OpenROAD extraction with the kit's rules
+# than in this stage's own on run H (lane3_data[448]: -2.0 against +12.2 ps),
+# so lane 3 keeps 15 ps more in hand.
+set lane3_gap 15.0
 set link_ports [ports_matching {rsp?_valid rsp?_tag* rsp?_data*}]
 set lane_ports [ports_matching {lane0_* lane1_* lane2_*}]
 proc merge_cuts {a b} {
@@ -123,13 +129,23 @@ foreach name [ports_matching lane3_*] {
 if {[llength $lane3_ports] != 522} { error "b0: [llength $lane3_ports] lane3_* ports, not 522" }
 set lane3_chains {}
 set lane3_buffers 0
+set lane3_added {}
 foreach entry $lane3_ports {
     set port [lindex $entry 0]
     set cells [lindex [port_chain $port] 0]
     if {![llength $cells]} { error "b0: $port has no port buffer" }
-    dict set lane3_chains $port $cells
     incr lane3_buffers [llength $cells]
+    # The route east needs two repeaters, so a chain of the port buffer alone
+    # gets a second buffer ahead of it.
+    if {[llength $cells] == 1} {
+        set port_buffer [lindex $cells 0]
+        lappend lane3_added [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+            -load_pins [get_pins [$port_buffer getName]/A] -buffer_name lane3_repeater]
+        set cells [lindex [port_chain $port] 0]
+    }
+    dict set lane3_chains $port $cells
 }
+puts "b0: [llength $lane3_added] lane 3 chains of one buffer got a second"
 
 # PIN MOVE
 # Seen from the north the bus turns clockwise onto the east edge, so the
@@ -272,7 +288,7 @@ report_lane3_paths $reports/moved.lane3_paths.txt
 # u_part3.
 set second [merge_cuts [shorten_chains $link_ports 1 hold* $setup_aim $hold_aim 1] \
     [shorten_chains $lane_ports 1 hold* $lane_aim $hold_aim 1]]
-set second_lane3 [shorten_chains $order 2 * $lane_aim $hold_aim 1 1]
+set second_lane3 [shorten_chains $order 2 * [expr {$lane_aim + $lane3_gap}] $hold_aim 1 1]
 set second_ports [concat [dict keys [dict get $second ports]] [dict keys [dict get $second_lane3 ports]]]
 set second [concat [dict get $second cells] [dict get $second_lane3 cells]]
 puts "b0: [llength $second] more buffers to come out of [llength $second_ports] chains"
@@ -308,7 +324,8 @@ proc missing_ports {ports setup_margin} {
     return $missing
 }
 set repaired 0
-foreach {ports margin} [list [concat $order $lane_ports] [expr {$eco_setup_margin + $flat_offset}] \
+foreach {ports margin} [list $order [expr {$eco_setup_margin + $flat_offset + $lane3_gap}] \
+                             $lane_ports [expr {$eco_setup_margin + $flat_offset}] \
                              $link_ports $eco_setup_margin] {
     set missing [missing_ports $ports $margin]
     puts "b0: [llength $missing] ports miss their aim of $margin ps before repair"
@@ -337,9 +354,9 @@ release_design $held
 
 # LANE 3 MARGIN
 # Lane 3's two repeaters have moved anyway, so wherever the port has less than
-# the flat offset and 2 ps in hand they take their SLVT twins, which changes no
+# its aim and 2 ps in hand they take their SLVT twins, which changes no
 # further instance.
-set flat_margin [expr {$flat_offset + 2.0}]
+set flat_margin [expr {$flat_offset + $lane3_gap + 2.0}]
 set swapped {}
 foreach port $order {
     if {[get_property [get_ports $port] slack_max] >= $flat_margin} continue
@@ -362,7 +379,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set late 0
     foreach port [concat $lane_ends $link_ports] {
         set pin [get_ports $port]
-        set aim [expr {$port in $lane_ends ? $flat_offset : 0.0}]
+        set aim [expr {$port in $order ? $flat_offset + $lane3_gap : $port in $lane_ends ? $flat_offset : 0.0}]
         if {[get_property $pin slack_max] >= $aim || [get_property $pin slack_min] < $eco_hold_margin + 5} continue
         set slowest ""
         foreach inst [lindex [port_chain $port] 0] {
