@@ -663,3 +663,37 @@ all of the count is repair resizing every A0 buffer of the lane 3 paths
 stage put into those paths (1,092 in N, 2,987 in P5). ``lane3_valid``
 misses by 24.6 ps in A0 already with the B0 budgets. These stand as the
 trial's miss in the pending file.
+
+Run R, on P6
+------------
+
+The trial ran unchanged on run P6 of the top's routing record (``make
+top-b0-trial``, start database A0's final stage). From
+``build/b0_trial/reports/b0_trial_final.txt``::
+
+    lane3_buffers_a0 1121
+    moved_lane3_data_wns_ps -63.4
+    moved_lane3_valid_slack_ps -4.5
+    moved_links_wns_ps -77.0
+    changes_cells_added_buffer 1010
+    changes_cells_resized 1123
+    changes_change_limit within 2133 of 3671
+
+==================================  ===========  ===========
+Figure                              Q (P5)       R (P6)
+==================================  ===========  ===========
+A0 instances without fillers        74,845       73,420
+A0 buffers of the lane 3 paths      2,987        1,121
+changed instances                   3,775        2,133
+share of the instances              5.04%        2.91%
+moved ``lane3`` data                -21.4 ps     -63.4 ps
+moved ``lane3_valid``               -42.6 ps     -4.5 ps
+==================================  ===========  ===========
+
+On P6 the trial stays well within the change limit, since A0's route stage
+put 1,121 buffers into the lane 3 paths where P5 had 2,987. The lane 3
+data bits miss by 63.4 ps on global-route parasitics, and the link inputs,
+which the trial leaves as A0 built them, by 77.0 ps. The B0 stage itself,
+which takes out A0's hold buffers on the port paths and repairs on the
+extracted wires, meets on P6 (run I of the B0 ECO record). The trial's
+timing miss stays in the pending file.
