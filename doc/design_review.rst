@@ -6,7 +6,8 @@ The implementation plan was reviewed before any design work by reviewers
 who had no part in it and were given only the requirements and the plan.
 They worked concrete cases through it step by step and reported only faults
 that they could show with a failing case. Rows 1 to 13 come from that
-review and rows 14 to 17 from a second reading of the plan. Every fault is
+review, rows 14 to 17 from a second reading of the plan, and row 18 from a
+reading of a later change to the top's power grid. Every fault is
 fixed in the VLRB specification, and later changes to the architecture get
 the same review.
 
@@ -151,9 +152,28 @@ the same review.
      - Credits start 16 cycles after the synchronized reset release, and the
        partner must be counting by then.
      - ``core_reset`` run (partner leaves reset late)
+   * - 18
+     - The top's grid change for the skid tag SRAMs (one more M7 pair over
+       each, M6-M7 cuts at a 0.08 um pitch), read after it was made. The
+       M7 straps are ideal sources in the block's IR figure, so the chip's
+       M8 grid decides the drop along M7 down to the tag rows: at 3.5 mA a
+       strap, the 10.9 mV that the chip may take there is used up on about
+       4.2 um of M7. The new arrays also break the deck's V6.M7.AUX.2 (cut
+       as wide as the M7 strap) at 21 cuts a crossing, where the old ones
+       broke it at 6.
+     - medium
+     - The integration notes ask for M8 straps of each net over the tag SRAM
+       rows and list the extra pairs. V6.M7.AUX.2 is among the rules that
+       stock blocks break, which sign-off's DRC does not judge; the cut
+       arrays stay.
+     - the top's sign-off IR and DRC checks on run P6
 
 Cases worked and found sound include the 9-cycle fill latency and the
 6-cycle lane-ready latency, credit capacity (128 entries for 128 credits),
 freedom from deadlock, slot reuse against an in-flight release, the SRAM
 fit and read path, pin counts on every edge, scan chains at depth 16 and the
-B0 instance count.
+B0 instance count. For the grid change, the cut spacing (48 nm against 45 nm)
+and enclosure, the pairs' clearance from the strip's pairs and from the B0
+area, their placement when the tag SRAMs move by up to a strap pitch, and
+the M7 tracks that they take over the partitions (2.2% over ``u_part1`` and
+``u_part2``) were found sound.

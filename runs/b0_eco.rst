@@ -311,18 +311,90 @@ equivalence                     equivalent        equivalent
 
 The top meets the B0 budgets with no slack to spare on the links, and flat
 timing still misses on lane 3 data outputs (``lane3_data[239]`` the worst),
-for the reason given above. The picture shows run G. The committed B0 GDS
+for the reason given above. The picture showed run G until run I. The committed B0 GDS
 digest is run G's.
+
+Runs H and I, on P6
+-------------------
+
+A0's final database became run P6 of the top's routing record, with the
+tag SRAM feeds and the far crossbar margin. Two causes from run G were
+taken up first:
+
+* Flat timing counts the port budgets from the mean arrival over the flops
+  of both levels, 9.8 ps before the top's own, and run G missed there on
+  lane 2 data outputs (``lane2_data[501]``, -4.3 ps) that met by 5 ps at
+  the top. The stage now shortens, repairs and swaps the lane chains to an
+  aim 10 ps higher than the links'.
+* In P6, A0's route stage left 179 lane 3 chains with their port buffer
+  alone, and the first run stopped there (``lane3_data[507] has a chain of
+  one buffer``). Such a chain now gets a BUFx12f ahead of its port buffer,
+  which counts as an added cell.
+
+Run H then met at the top. An OpenROAD extraction of its final database
+with the kit's rules and via resistances, read by the same timer, gave
+-2.0 ps on ``lane3_data[448]``, which the stage's own extraction read at
++12.2 ps: lane 3's new route, 300 um and more, reads slower there as the far
+crossbar wires of A0 do (see the top's routing record). Run I keeps 15 ps
+more in hand on lane 3. From ``build/vlrb_top_b0/reports/`` of run I
+(start sha256 ``5df78e6e...``, 4 threads)::
+
+    b0: 179 lane 3 chains of one buffer got a second
+    b0: 1044 lane 3 buffers moved, 924 hold buffers to come out in all
+    b0: 105 ports miss their aim of 25.0 ps before repair
+    b0: 232 lane 3 repeaters swapped to SLVT
+    setup_wns_ps 0.1
+    hold_wns_ps 5.9
+    lane3_data_wns_ps 27.6
+    lane3_valid_slack_ps 44.0
+    changes_change_limit within 2037 of 3671
+
+The lane 3 paths at the slow corner, from ``a0``, ``moved`` and ``final``
+``.lane3_paths.txt``:
+
+==========================  ================  ================  ================
+Path                        A0 with B0        pins moved,       final
+                            budgets           repeaters placed
+==========================  ================  ================  ================
+``lane3_valid``             +82.6 ps          +11.8 ps          +44.0 ps
+worst ``lane3_data`` bit    +60.0 ps ([400])  -0.3 ps ([313])   +27.6 ps ([360])
+link inputs                 -31.8 ps (819)    -11.3 ps (38)     +0.1 ps (0)
+==========================  ================  ================  ================
+
+==============================  ================  ================  ================
+Figure                          G (on P5)         H (on P6)         I (on P6)
+==============================  ================  ================  ================
+A0 instances without fillers    74,845            73,420            73,420
+changed instances               3,565 (4.76%)     2,061 (2.81%)     2,037 (2.77%)
+removed, resized, moved, added  2,178, 1,248,     930, 942,         930, 916,
+                                1,214, 4          886, 180          877, 179
+setup WNS at the top            0.0 ps            +0.1 ps           +0.1 ps
+hold WNS at the top             +11.1 ps          +5.9 ps           +5.9 ps
+``lane3`` data, valid           +12.0, +36.8 ps   +12.2, +44.0 ps   +27.6, +44.0 ps
+flat timing, setup and hold     -4.3 ps, fails    +0.6, +5.0 ps     +0.6, +5.0 ps
+OpenROAD extraction, SS / FF    not run           -2.0 / +5.2 ps    +1.4 / +5.2 ps
+clock check, insertion, skew    577.4, 64.9 ps    553.3, 45.6 ps    553.3, 45.6 ps
+frozen check                    pass, 4 of 4      not run           pass, 4 of 4
+equivalence                     equivalent        equivalent        equivalent
+==============================  ================  ================  ================
+
+The hold end at the fast corner is A0's (a scan input in ``u_link0``),
+which B0 leaves as it is. On run I the route east along the north channel
+and down the east edge is drawn in the picture of B0's east end above,
+which now shows run I.
+
+Run I is B0's final database, and the committed B0 GDS digest is its.
 
 Not run
 -------
 
-* No whole sign-off run, by rule while A0's sign-off runs on this machine.
-  Of the sign-off checks only ``frozen`` ran. Slack, electrical, clocks,
-  placement, routing, antenna, DRC, LVS, IR and the rest are unchecked on
-  B0. B0's GDS was merged and its digest committed, but the rebuilt check
-  was not run.
-* The scan shift, B0's views, CI and the protocol models were not run on B0.
+* No whole sign-off run on B0, since the machine runs one whole sign-off at
+  a time and A0's ran on P6. On run I the frozen check ran alone, and the
+  timing checks in a run of their own (see below). Placement, routing,
+  grid, IR, DRC, LVS and the rest are unchecked on B0. B0's GDS was merged
+  and its digest committed, but the rebuilt check was not run.
+* The scan shift, CI and the protocol models were not run on B0. B0's views
+  are written by ``make handoff``.
 * The stage times the functional mode alone. The shift mode was timed only
   in flat timing.
 

@@ -49,4 +49,6 @@ top    B0 ECO, run F       +0.1       0         +11.0 (FF)  n/a       0        6
 top    ECO stage, run P5   +26.8      0         +15.0 (FF)  0         0        67.5%  212,504 die        top_route
 top    B0 trial, run Q     -42.6      n/a       not run     0         not run  67.5%  212,504 die        b0_trial
 top    B0 ECO, run G       0.0        0         +11.1 (FF)  n/a       0        67.5%  212,504 die        b0_eco
+top    ECO stage, P6 (3)   -7.7       -7.7      +17.3 (FF)  0         0        67.6%  212,504 die        top_route
+top    ECO stage, run P6   +38.2      0         +5.9 (FF)   0         0        67.5%  212,504 die        top_route
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================

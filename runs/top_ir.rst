@@ -97,6 +97,50 @@ it, and each of those through the one M6-M7 via array at the nearest M7
 strap, 2.7 to 3.0 mA in one array. The top therefore still misses its 1.5%
 at three of the four tag SRAMs, by up to 3.4 mV, and ``ir`` fails.
 
+Third attempt, run P6
+---------------------
+
+We read P5's ``ir/VDD.current.csv`` around the worst pin, link 1's bank 1
+tag SRAM (461.586 to 467.096 um). The strip's M7 pairs stand 10.8 um apart,
+so the nearest VDD strap ran at 467.152 um, just past the SRAM's east edge,
+and the next at 456.352 um. The current from the SRAM's west half therefore
+ran up to 5.5 um east along the two 0.288 um M6 straps that cross it, 1.2
+to 3.0 mA a segment, and stepped up to M7 through one via array at each
+crossing: 2.5 to 3.5 mA through six cuts. The other tag SRAMs had their
+strap at or just beyond an edge too. The M6 run and that via array made up
+most of the 12.8 mV.
+
+Two changes went into ``flow/vlrb_top/pdn.tcl``:
+
+* Each tag SRAM gets one more M7 pair, full height like the strip's, with
+  its supply straps among the top's pins. The script places it, clear of
+  the strip's pairs, where it leaves the shortest M6 run from any point of
+  the SRAM to a strap of each net (1.8 to 2.4 um, from 5.5).
+* M6 to M7 vias use a 0.08 um cut pitch both ways, 48 nm between cuts
+  against the rules' 45 nm. Where a 0.288 um M6 strap meets a 0.544 um M7
+  strap the array now has 21 cuts, against 6 at the 0.34 um pitch across
+  the M7 strap. The partitions' M6 pins get the same arrays.
+
+We judged the changes before the full run with an own estimate: the P5
+final database with its grid rebuilt, the instance powers of P5's sign-off
+run (``power/instances.tsv``), the kit's layer resistances and every M7
+strap as a source. On P5 as built it read 11.5 mV on VDD and 12.2 mV on
+VSS, against sign-off's 12.8 and 11.3 mV, so it ranks the variants but is
+not a sign-off figure.
+
+======================================  ========  ========
+Grid (own estimate, on P5's cells)      VDD       VSS
+======================================  ========  ========
+P5 as built                             11.5 mV   12.2 mV
+denser M6-M7 cuts alone                 10.2 mV   10.6 mV
+and an M7 pair per tag SRAM (P6)        6.8 mV    8.0 mV
+======================================  ========  ========
+
+The full flow then ran with the new grid (run P6 in the top's routing
+record). On P6's final database ``check_power_grid`` finds every VDD and
+VSS shape connected, and the estimate reads 6.8 mV and 8.0 mV. The top's
+whole sign-off on P6 is recorded in the top's sign-off record.
+
 Open
 ----
 

@@ -315,7 +315,61 @@ SLVT share                  8.1%            9.7%
 router DRC, limits          0, 0            0, 0
 ==========================  ==============  ==============
 
-P5 is the top's final database of this pass.
+P5 was the top's final database until run P6.
+
+Run P6, the tag SRAM feeds and the far crossbar margin
+------------------------------------------------------
+
+P6 is P5's flow with the tag SRAM feeds of the top's IR record (one more
+M7 pair over each tag SRAM, denser M6-M7 cuts). The first ECO stage on it
+stopped after its three passes at -7.7 ps (pass gains 42, 23 and 10 ps) on
+one end, ``u_link0.out_data[138]`` into ``u_xbar.g_link[0].g_part[3]``. A
+fourth pass took it to +16.3 ps, and the stage now allows six.
+
+The extraction that the flow uses and sign-off's were then compared on
+P5, with the same database, timer and constraints and only the SPEF
+changed. The flow's final SPEF reads the worst end, link 1 into
+``u_xbar.g_link[1].g_part[0]``, at +42.8 ps, and sign-off's at +10.3 ps.
+Over all 10,052 register inputs the two agree within about 10 ps, except
+on the far crossbar groups, where they differ by up to 33 ps an end in
+either direction:
+
+===============================  =====  ============  ========  ========
+Capture group (P5, SS, func)     Ends   Gap, mean     Gap, min  Gap, max
+===============================  =====  ============  ========  ========
+``u_xbar.g_link[0].g_part[3]``   520    +5.7 ps       -27.0     +41.6
+``u_xbar.g_link[1].g_part[0]``   520    +2.5 ps       -32.5     +45.5
+``u_link0``, ``u_link1``         3,650  +3.0, +5.1    -6.7      +28.9
+``u_release_ctrl``               1,237  +8.2 ps       -11.3     +16.7
+===============================  =====  ============  ========  ========
+
+The gap is sign-off's slack less the flow's. Repair drives these groups'
+ends down to the margin in the flow's terms, so the ends that are left
+near it are those that the flow reads too fast. The ECO stage therefore
+asks for 20 ps more setup uncertainty at those 1,042 registers while it
+repairs, and leaves it out of the reports. The second ECO run on P6
+reached +38.2 ps in two passes. An OpenROAD extraction of P6 with the
+kit's rules and via resistances, read by the same timer, gives +32.1 ps at
+the slow corner and +5.2 ps hold at the fast one, where the same on P5 gave
+sign-off's +10.3 ps.
+
+From ``build/vlrb_top/reports/final.txt`` of P6 (commit ``9ddcbae``):
+
+==========================  ==============  ==============
+Figure                      P5              P6
+==========================  ==============  ==============
+placed setup WNS            -38.8 ps        -30.1 ps
+route setup WNS             -75.8 ps        -80.9 ps
+ECO passes                  1               2
+final setup WNS (SS)        +26.8 ps        +38.2 ps
+final hold WNS (FF)         +15.0 ps        +5.9 ps
+SLVT share                  9.7%            8.8%
+router DRC, limits          0, 0            0, 0
+==========================  ==============  ==============
+
+The hold end at the fast corner is a scan input, ``u_link0.out_data[448]``
+into ``u_link0.out_data[465]``, a neighbour in the same chain. P6 is the
+top's final database of this pass.
 
 Open
 ----
