@@ -20,10 +20,14 @@ signoff:
 	$(MAKE) -k own-checks-b0 || status=1; \
 	exit $$status
 
-# B0's own checks: its flat timing and clock across both levels, and the
-# equivalence of its netlist with the RTL
-own-checks-b0: equiv-top-b0
+# B0's own checks: its flat timing and clock across both levels, the
+# equivalence of its netlist with the RTL, and the shift through its chains
+own-checks-b0: equiv-top-b0 scan-shift-b0
 	@$(MAKE) -k $(B0_OWN_CHECKS) FLAT_LEVEL=vlrb_top_b0
+
+.PHONY: scan-shift-b0
+scan-shift-b0: build/vlrb_top_b0/final.gds
+	@$(MAKE) scan-shift LEVEL=vlrb_top NETLIST=build/vlrb_top_b0/final.v SCAN_DIR=build/scan_shift_b0
 
 own-checks: $(OWN_CHECKS)
 
