@@ -385,6 +385,30 @@ which now shows run I.
 
 Run I is B0's final database, and the committed B0 GDS digest is its.
 
+Checks on a new build
+---------------------
+
+The build folder was empty at the start of this run. ``make top-final
+top-b0 THREADS=8`` rebuilt A0's top and then B0 from the RTL and the
+partition's views, and both GDS digests equalled the committed ones
+(A0 ``1be629b9...``, B0 ``7fa25f7f...``). The stage's log gave run I's
+figures again (2,037 changes within 3,671). On that build, commit
+``2909a16``:
+
+=================================  ==========================================
+Check                              Result on B0
+=================================  ==========================================
+equivalence with the RTL           EQUIVALENT (``make equiv-top-b0``)
+flat timing, func                  setup +0.6 ps (SS), hold +5.0 ps (FF), pass
+flat timing, shift                 setup +40.5 ps (SS), hold +5.0 ps (FF), pass
+clock across both levels           SS 553.3 ps insertion, 45.6 ps skew;
+                                   FF 381.2 ps, 34.7 ps; pass
+scan shift through B0's netlist    all 160 chains return their stream, pass
+=================================  ==========================================
+
+The scan shift on B0's netlist (``make scan-shift-b0``) is now one of B0's
+own checks in ``make signoff``.
+
 Not run
 -------
 

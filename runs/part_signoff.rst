@@ -92,3 +92,27 @@ wire length                737,570 um       737,441 um
 
 The die area goal of the specification's limits passes (30,591 against
 31,200 um2).
+
+Fourth run, on a new build
+--------------------------
+
+The build folder was empty at the start of this run: ``make part-final
+part-views THREADS=8`` rebuilt the partition from the RTL in about five
+minutes, and its GDS digest equalled the committed one
+(``ff464f12...``). The whole sign-off then ran on commit ``2909a16``
+(``signoff run signoff/vlrb_part.toml -j 6 --record``), beside the top's
+flow; its last check ended after 3,733 s, and it ended in SIGNOFF PASS::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 352 s
+    PASS  slack        36 of 36 items passed, 1456 s
+    PASS  ir           2 of 2 items passed, 2929 s
+    PASS  drc          3 of 3 items passed, 3106 s
+    PASS  mutants      2 of 2 items passed, 3612 s
+    PASS  clocks       10 of 10 items passed, 3731 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS vlrb_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures (``report.json``) equal the third run's: setup +14.0 ps at SS,
+hold +5.1 ps at FF, static drop 1.15% (7.3 mV), 63.8 mW, port skew
+24.3 ps, 737,441 um of wire, and ``runs/signoff.csv`` did not change.

@@ -141,11 +141,48 @@ record). On P6's final database ``check_power_grid`` finds every VDD and
 VSS shape connected, and the estimate reads 6.8 mV and 8.0 mV. The top's
 whole sign-off on P6 is recorded in the top's sign-off record.
 
+Result of the third attempt
+---------------------------
+
+The whole sign-off on P6, rebuilt on an empty build folder (commit
+``2909a16``, ``signoff run signoff/vlrb_top.toml -j 12 --record``; see
+"Top sign-off")::
+
+    PASS  ir           2 of 2 items passed, 8700 s
+            note: static, with ideal supplies: VDD over its 68 pin shapes on M7; VSS over its 68 pin shapes on M7
+
+Its ``VDD.log`` and ``VSS.log`` give a worst drop of 6.03 mV (0.96%) on VDD
+and 5.79 mV (0.92%) on VSS at 374 mW. We read ``ir/*.voltage.csv`` for the
+worst pin of each kind:
+
+======================================  ===============  ===============
+Figure (from ``ir/*.voltage.csv``)      P5               P6
+======================================  ===============  ===============
+worst drop, VDD                         12.8 mV (2.03%)  6.03 mV (0.96%)
+worst drop, VSS                         11.3 mV (1.80%)  5.79 mV (0.92%)
+worst tag SRAM pin, VDD                 12.8 mV          5.30 mV
+worst tag SRAM pin, VSS                 11.3 mV          5.26 mV
+worst data SRAM pin, VDD                not read         3.13 mV
+worst standard cell, VDD                5.5 mV           5.44 mV
+pins over 1.5%                          3                0
+======================================  ===============  ===============
+
+The worst pin is now a partition's supply (``u_part1`` on VDD, ``u_part2``
+on VSS, which the file places at the partition's middle), no longer a tag
+SRAM. The
+partition's own drop (1.15% in its sign-off) comes on top of the top's, so
+a register in a partition sees up to 2.1% of the supply within the block,
+against 3% a rail. The own estimate (6.8 and 8.0 mV) read 0.8 and 2.2 mV
+high.
+
+The map on P6 (``make top-ir-map``, renamed to keep the earlier maps), on
+the same scale as those above:
+
+.. image:: ../doc/images/vlrb_top_ir_vdd_p6.png
+   :width: 700
+
 Open
 ----
 
-* The M6 to M7 step over the tag SRAMs. Straps of the tag grid's own on M6
-  or M7 cut the strip's straps around it (run P4), so the next attempt
-  should bring the strip's own straps there: M7 straps placed to cross every
-  tag SRAM, or the strip's M6 at a finer pitch over the tag rows alone.
+* Nothing in the top's drop. The via currents of P6 were not read.
 * The partition's share was not changed (1.15% in its own sign-off).

@@ -16,24 +16,24 @@ figures.
 Results
 -------
 
-=============  ======================================================
-Check          Result
-=============  ======================================================
-lock, size,    passed
+================  ======================================================
+Check             Result
+================  ======================================================
+lock, size,       passed
 design, bench,
 coverage
-structure      29 unread APB inputs were not listed; listed since under
-               ``[[allow]]`` with their reason, after which a run of
-               this check alone passed
-equiv, rtl,    passed every item; each failed only on its pending row,
-gatesim,       now removed
+structure         29 unread APB inputs were not listed; listed since under
+                  ``[[allow]]`` with their reason, after which a run of
+                  this check alone passed
+equiv, rtl,       passed every item; each failed only on its pending row,
+gatesim,          now removed
 placement,
 lvs, power,
 antenna,
 crossings,
 grid
-mutants        passed
-=============  ======================================================
+mutants           passed
+================  ======================================================
 
 The run was stopped after 2 h 30 min, with the DRC windows, the timing
 sessions and IR drop still running, so macros, routing, ir, drc, corners,
@@ -201,3 +201,53 @@ Setup and hold are the worst of the timing sessions' reports
 (``timing/*/*/sta.tsv``), and power is the IR run's total. The IR miss is
 analysed in the top's IR record, and stands in the pending file.
 
+
+Whole run on P6
+---------------
+
+The build folder was empty at the start. ``make top-final top-b0
+THREADS=8`` rebuilt the top from the RTL and the partition's views in about
+half an hour, and its GDS digest equalled the committed one of run P6
+(``1be629b9...``). The partition's whole sign-off had passed on the same
+build just before (see the partition's sign-off record). The top's whole
+sign-off then ran on commit ``2909a16`` (``signoff run
+signoff/vlrb_top.toml -j 12 --record``) for 3 h 0 min and ended in SIGNOFF
+PASS. From its log::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1593 s
+    PASS  lvs          7 of 7 items passed, 2729 s
+    PASS  drc          3 of 3 items passed, 4303 s
+    PASS  grid         7 of 7 items passed, 4826 s
+    PASS  slack        42 of 42 items passed, 5863 s
+    PASS  ir           2 of 2 items passed, 8700 s
+    PASS  clocks       16 of 16 items passed, 10291 s
+    PASS  sdc          21 of 21 items passed, 10296 s
+    PASS  routing      6 of 6 items passed, 10771 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS vlrb_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+=========================  =================  =================
+Figure (``report.json``)   P5                 P6
+=========================  =================  =================
+setup slack, worst corner  +10.5 ps           +32.1 ps (SS)
+hold slack, worst corner   +12.1 ps           +5.2 ps (FF)
+static IR drop             2.03% VDD,         0.96% VDD,
+                           1.80% VSS          0.92% VSS
+power                      372.7 mW           374.5 mW
+port skew                  31.0 ps            15.4 ps
+clock skew, latency (SS)   not read           32.6 ps, 541.4 ps
+wire length                1,368,560 um       1,362,413 um
+LVS, DRC, grid             pass               pass
+=========================  =================  =================
+
+The hold end at FF is a scan input in ``u_link0``, as in the flow's final
+report (+5.9 ps there). The IR result is analysed in the top's IR record.
+The project's own checks ran on the same build (see the README's table):
+the four-state reset check, the scan shift through all 160 chains, flat
+timing (setup +4.8 ps, hold +5.0 ps), the clock across both levels (SS
+553.1 ps insertion and 45.6 ps skew, FF 381.1 ps and 34.7 ps), the
+floorplan and scan targets, both levels' equivalence and the B0 pin-move
+trial, each with its fault cases, all passed in ``make -k own-checks
+THREADS=8`` (11 min).
