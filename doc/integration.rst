@@ -10,16 +10,18 @@ ports, their protocols and the registers are described in the VLRB
 interface. These notes give what the chip needs to place, clock, feed and
 time the block. Figures name the run that made them, under ``runs/``.
 
-The A0 revision is the one delivered. B0, which moves the ``lane3_*``
-ports to the upper east edge and widens the link and lane budgets, is made
-from A0 by an ECO and is not built yet (see the B0 pin-move trial record).
+Two revisions are delivered. A0 is the base design. B0 moves the
+``lane3_*`` ports to the upper east edge and takes the wider link and lane
+budgets of the B0 stepping. It is made from A0's routed database by a
+scripted ECO stage, with the same RTL and the same clock tree (see the B0
+ECO record). Where the two differ, the notes say so.
 
 Outline and pins
 ----------------
 
 Every signal pin stands on the die edge, on M4 on the west edge and on M5
 on the north and south edges. Positions are in um from the southwest
-corner. From the final DEF of run P5:
+corner. From the final DEF of run P6 (A0):
 
 ================================  ====  =====  ============================
 Pins                              Side  Layer  Span
@@ -36,10 +38,14 @@ Pins                              Side  Layer  Span
 ``disp_*``, ``lane_ready``        W     M4     y = 56.6 to 95.4
 ``laneQ_*``                       N     M5     above ``u_partQ``, x = 14.1
                                                 to 671.1
+``lane3_*`` in B0                 E     M4     y = 103.8 to 309.0
 ================================  ====  =====  ============================
 
-The east edge and the east end of the north channel (x above about 657 um)
-hold no pin and no logic in A0. They are kept for the B0 lane 3 bus.
+In A0 the east edge and the east end of the north channel (x above about
+657 um) hold no pin and no logic. They are kept for the B0 lane 3 bus, which
+turns clockwise onto the east edge, so that the westmost lane 3 pin of A0's
+north edge is the northmost of B0's east edge. The other pins are the same
+in both revisions.
 
 Layers
 ------
@@ -53,22 +59,29 @@ Clock
 
 ``clk`` enters at the southwest corner. A buffered trunk on M4 to M7 runs
 east along the strip to the middle of the die and branches to the two
-pairs of partitions. From the clock check across both levels of run P5
-(final SPEF, the partitions' own netlists and parasitics):
+pairs of partitions. From the clock check across both levels (final SPEF,
+the partitions' own netlists and parasitics), on A0's run P6 and B0's run
+I:
 
-======  ==========================  ======================  ====
-Corner  Insertion (latest register)  Skew over all flops    Mean
-======  ==========================  ======================  ====
-SS      577.2 ps                    64.9 ps                 543.0 ps
-FF      400.1 ps                    60.6 ps                 370.2 ps
-======  ==========================  ======================  ====
+=========  ============================  ====================  ========
+Corner     Insertion (latest register)   Skew over all flops   Mean
+=========  ============================  ====================  ========
+SS, A0     553.1 ps                      45.6 ps               531.5 ps
+FF, A0     381.1 ps                      34.7 ps               362.1 ps
+SS, B0     553.3 ps                      45.6 ps               531.7 ps
+FF, B0     381.2 ps                      34.7 ps               362.3 ps
+=========  ============================  ====================  ========
+
+B0 has A0's clock tree cell for cell, so the figures differ only through
+the wires that the ECO rerouted.
 
 Port budgets count from the mean clock arrival at the block's registers,
 as the constraints set them with ``at_mean_arrival``. When the chip times
-paths to and from these ports, it should take that mean (543.0 ps at SS
-and 370.2 ps at FF on P5) as the block's clock latency. The registers on port paths lie within 5% of the
-period of the mean (31.0 ps at most, against 33.8 ps, in the top's sign-off on P5). ``pclk`` has
-a tree of its own from its west pin.
+paths to and from these ports, it should take that mean (531.5 ps at SS
+and 362.1 ps at FF on A0's P6) as the block's clock latency. The
+registers on port paths must lie within 5% of the period of the mean
+(33.8 ps). In the top's sign-off on P6 they lie within 15.4 ps.
+``pclk`` has a tree of its own from its west pin.
 
 Port budgets
 ------------
@@ -77,29 +90,41 @@ External delays are the latest, in ps from the clock edge at the mean
 arrival, and the same at every corner. The earliest is 0 on every port. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF, as the constraints set them.
 
-=================================  ========  =======================
-Ports                              A0        B0
-=================================  ========  =======================
-``rspK_*`` in, ``rspK_credit`` out 270       340 in, 270 out
-``laneQ_*`` out                    270       340
-``disp_*``, ``lane_ready``         300 in,   as A0
-                                   270 out
-APB                                2,000     as A0
-scan and test                      270       as A0
-=================================  ========  =======================
+===================================  ===============  ===============
+Ports                                A0               B0
+===================================  ===============  ===============
+``rspK_*`` in, ``rspK_credit`` out   270              340 in, 270 out
+``laneQ_*`` out                      270              340
+``disp_*``, ``lane_ready``           300 in, 270 out  as A0
+APB                                  2,000            as A0
+scan and test                        270              as A0
+===================================  ===============  ===============
 
 Supply
 ------
 
-VDD and VSS are fed on M7, where each has straps across the whole die at a
-10.8 um pitch, all of them pins. The chip's M8 grid must reach them all. The top's own static
-drop, fed at those pins at the workload's power, is 2.03% on VDD and 1.80%
-on VSS in its sign-off run on P5, over the top's 1.5% at three of the four
-skid tag SRAMs and under 0.9% everywhere else. The partition's own is 1.15%
-(7.3 mV, limit 1.5%). Of 3% of the supply for each rail, the chip's grid
-down to M7 may take what the block leaves, which is less than planned at
-the tag SRAMs until their grid is mended. The block draws 373 mW at the
-typical corner at the workload's activity (the same run).
+VDD and VSS are fed on M7. Each net has straps across the whole height of
+the die at a 10.8 um pitch (ground straps centred at x = 2.0 + 10.8k um,
+supply straps 1.024 um east of them, 0.544 um wide), and four more pairs
+over the skid tag SRAMs on the south edge, with ground straps centred at
+x = 221.608, 230.856, 451.600 and 462.456 um. Every M7 strap is a pin, and
+the chip's M8 grid must reach them all. B0 has A0's grid.
+
+The block's figures take every M7 strap as a source. The four tag SRAMs
+draw about 7 mA each, so the chip's drop along M7 down to them counts. The
+chip's M8 straps of each net must therefore cross the tag SRAM rows
+(y = 0 to 11.2 um, x = 217 to 233 um and 451 to 468 um). What the block
+leaves of the 3% there is about 13.6 mV on each rail (18.9 mV less the
+5.3 mV at the worst tag SRAM in the top's sign-off on P6).
+
+The top's own static drop at the workload's power is 0.96% on VDD and 0.92%
+on VSS (6.0 and 5.8 mV, limit 1.5%) in its sign-off run on P6, at a
+partition's supply pins. The partition's own is 1.15% (7.3 mV, limit
+1.5%), and adds to the top's inside a partition: up to 2.1% in all. The
+chip's grid down to M7 may take the rest of the 3% of the supply for each
+rail, about 0.9%.
+The block draws 374.5 mW at the slow corner at the workload's activity,
+its four partitions 63.8 mW each (the same run).
 
 Resets
 ------
@@ -125,12 +150,42 @@ shifts a stream through all 160 chains of the final netlists.
 Views
 -----
 
-``make top-views`` writes an abstract (``build/vlrb_top/views/vlrb_top.lef``)
-and one Liberty view a corner (slow, typical, fast), each from a session of
-its own, and the final stage writes the netlist (``final.v``), the
-extracted parasitics (``final.spef``) and the GDS. The partition's views are
-made the same way (``make part-views``). One set of RC rules serves every
-corner.
+``make handoff`` collects the views into ``build/handoff``, one folder for
+each revision (``vlrb_top_a0``, ``vlrb_top_b0``) and one for the partition:
+
+============  ================================================  =================
+View          Revisions                                         Partition
+============  ================================================  =================
+GDS           ``vlrb_top.gds``                                  ``vlrb_part.gds``
+Abstract      ``vlrb_top.lef``                                  ``vlrb_part.lef``
+Liberty       ``vlrb_top_slow.lib``, typical, fast              the same three
+Netlist       ``vlrb_top.v``                                    ``vlrb_part.v``
+Parasitics    ``vlrb_top_slow.spef``, typical, fast             none
+Constraints   ``vlrb_top.func.sdc``, ``vlrb_top.shift.sdc``     none
+============  ================================================  =================
+
+Each Liberty view is written in a session of its own, from the final
+database, its extracted wires and the constraints without port drivers, so
+that the chip's own drivers are not counted twice. The kit has one set of
+RC rules, so the three SPEF files hold the same extraction. The SDC files
+are the block's own constraints, drivers included, with each port budget's
+reference register written out.
+
+B0
+--
+
+B0 is A0's routed top with these changes, made by ``make top-b0``
+(``flow/vlrb_top_b0/eco.tcl``) and recorded in the B0 ECO record:
+
+* The 522 ``lane3_*`` pins stand on the east edge, and their route runs
+  east along the north channel above ``u_part3`` and down the east channel,
+  in the rows and taps that A0 keeps free there.
+* The link inputs and all four lane buses' outputs have 340 ps outside,
+  where A0 has 270 ps. The stage takes out A0's hold buffers on those paths
+  where setup needs it, and repairs and routes them again.
+* No clock cell is added, removed, resized or moved, and no register is
+  added. 2,037 (2.77%) of A0's instances change, fillers left out.
+* The partitions are A0's, in all four places.
 
 Not checked
 -----------
@@ -139,3 +194,9 @@ Not checked
 * The kit has no antenna rules and no LVS deck of its own. Sign-off's LVS
   traces the GDS's metal to the cells' pins, with the SRAMs as black boxes.
 * Signal integrity, electromigration and dynamic drop were not analysed.
+* The flow's own extraction and sign-off's differ by up to 33 ps an end on
+  the longest top-level wires (the top's routing record, run P6). The ECO
+  stages keep margin for it there, and the views carry the flow's
+  extraction.
+* B0's whole sign-off has not ended. Its frozen check and its timing
+  checks passed in runs of their own on run I.
