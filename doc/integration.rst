@@ -198,5 +198,3 @@ Not checked
   the longest top-level wires (the top's routing record, run P6). The ECO
   stages keep margin for it there, and the views carry the flow's
   extraction.
-* B0's whole sign-off has not ended. Its frozen check and its timing
-  checks passed in runs of their own on run I.

@@ -409,16 +409,46 @@ scan shift through B0's netlist    all 160 chains return their stream, pass
 The scan shift on B0's netlist (``make scan-shift-b0``) is now one of B0's
 own checks in ``make signoff``.
 
+Whole sign-off
+--------------
+
+B0's whole sign-off ran on the build of commit ``2909a16`` (``signoff run
+signoff/vlrb_top_b0.toml -j 13 --record``), after A0's, for 3 h 1 min, and
+ended in SIGNOFF PASS. From its log::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 631 s
+    PASS  lvs          7 of 7 items passed, 4054 s
+    PASS  drc          3 of 3 items passed, 4479 s
+    PASS  grid         7 of 7 items passed, 5320 s
+    PASS  ir           2 of 2 items passed, 6271 s
+    PASS  slack        42 of 42 items passed, 6658 s
+    PASS  clocks       16 of 16 items passed, 10016 s
+    PASS  routing      6 of 6 items passed, 10851 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS vlrb_top_b0: 31 passed; not applicable: antenna, faults, record
+
+=========================  =================  =================
+Figure (``report.json``)   A0 (P6)            B0 (run I)
+=========================  =================  =================
+setup slack, worst corner  +32.1 ps (SS)      +1.3 ps (SS)
+hold slack, worst corner   +5.2 ps (FF)       +5.2 ps (FF)
+static IR drop             0.96% VDD,         0.96% VDD,
+                           0.92% VSS          0.92% VSS
+power                      374.5 mW           375.7 mW
+port skew                  15.4 ps            15.4 ps
+frozen (clock cells,       n/a                pass, 4 of 4
+registers, placement)
+LVS, DRC, grid             pass               pass
+=========================  =================  =================
+
+The setup end at SS is on B0's 340 ps port budgets; sign-off reads it at
++1.3 ps, where the stage's own extraction read +0.1 ps.
+
 Not run
 -------
 
-* B0's whole sign-off had not ended when this record was written. On run I
-  the frozen check ran alone (pass, 4 of 4), and a run of the timing checks
-  alone (``--only parasitics,corners,slack,electrical,clocks,sdc,
-  constrained,exceptions``, 3 jobs, beside A0's whole run) passed
-  parasitics, electrical, slack (42 of 42) and corners, with setup +1.3 ps
-  at SS and hold +5.2 ps at FF; the machine stopped before its clocks, sdc,
-  constrained and exceptions checks ended, and their results are lost.
 * CI and the protocol models were not run on B0. B0's views are written by
   ``make handoff``.
 * The stage times the functional mode alone. The shift mode was timed only
