@@ -7,12 +7,11 @@ command from there::
 
     make signoff THREADS=8
 
-It started at 19:30 UTC. At 01:10 UTC, when this record was written, the
-run was 5 h 40 min in and B0's sign-off was still running. It rebuilt the
-partition, A0's top and B0 from the RTL to GDS, and ran the sign-off
-command on each level (the partition at ``-j 6`` beside the top's build,
-A0's top at ``-j 12``, B0 at ``-j 8``) and the project's own checks on A0
-and B0 beside B0's sign-off.
+It started at 19:30 UTC and ended at 02:46 UTC, 7 h 16 min in all, and exited
+with status 0. It rebuilt the partition, A0's top and B0 from the RTL to GDS,
+and ran the sign-off command on each level (the partition at ``-j 6``
+beside the top's build, A0's top at ``-j 12``, B0 at ``-j 8``) and the
+project's own checks on A0 and B0 beside B0's sign-off.
 
 The commits after ``e428dd4`` change only this record, ``runs/runs.rst``
 and the README, so they build the same design.
@@ -42,22 +41,19 @@ The verdict lines of the three runs, from the log of ``make signoff``::
 
     SIGNOFF PASS vlrb_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS vlrb_top: 30 passed; not applicable: frozen, antenna, faults, record
-
-B0's sign-off (``vlrb_top_b0``) had passed 17 checks by 4,067 s (the
-frozen check among them, 563 s) and none had failed. The rest were still
-running.
+    SIGNOFF PASS vlrb_top_b0: 31 passed; not applicable: antenna, faults, record
 
 ==================  ==========  ==========  ==========  =====================
 Level               Run time    Setup (SS)  Hold (FF)   Static IR drop
 ==================  ==========  ==========  ==========  =====================
 vlrb_part           70 min      +14.0 ps    +5.1 ps     1.06% VDD, 1.15% VSS
 vlrb_top            2 h 55 min  +32.1 ps    +5.2 ps     0.96% VDD, 0.92% VSS
+vlrb_top_b0         3 h 7 min   +1.3 ps     +5.2 ps     0.96% VDD, 0.92% VSS
 ==================  ==========  ==========  ==========  =====================
 
-Power is 63.8 mW for the partition and 374.5 mW for A0's top. The
-figures equal those of the runs on commit ``2909a16`` in
-``runs/signoff.csv``, which the two ``--record`` runs that ended left
-unchanged.
+Power is 63.8 mW for the partition, 374.5 mW for A0's top and 375.7 mW for B0.
+The figures equal those of the runs on commit ``2909a16`` in
+``runs/signoff.csv``, which the three ``--record`` runs left unchanged.
 
 Own checks
 ----------

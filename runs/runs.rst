@@ -56,4 +56,5 @@ part   whole sign-off      +14.0      0         +5.1 (FF)   n/a       0        6
 top    B0 sign-off, run I  +1.3       0         +5.2 (FF)   n/a       0        67.5%  212,504 die        b0_eco
 part   release 1.0         +14.0      0         +5.1 (FF)   n/a       0        67.3%  30,591 die         release_1_0
 top    release 1.0         +32.1      0         +5.2 (FF)   n/a       0        67.5%  212,504 die        release_1_0
+top    B0, release 1.0     +1.3       0         +5.2 (FF)   n/a       0        67.5%  212,504 die        release_1_0
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================
