@@ -75,10 +75,11 @@ if {$job eq "table"} {
             set file $build_dir/reports/timing.$mode.$corner.txt
             set figures [read_figures $file]
             set session_failures {}
-            foreach {name limit} {unconstrained_endpoints -1 unwired_loaded_drivers 0 partially_annotated_drivers 0} {
+            foreach {name limit} {unnamed_unconstrained_endpoints 0 stale_endpoint_patterns 0 unwired_loaded_drivers 0
+                    partially_annotated_drivers 0} {
                 if {![string is integer -strict [figure $figures $name]]} {
                     lappend session_failures "$mode $corner: no $name in $file"
-                } elseif {$limit >= 0 && [dict get $figures $name] > $limit} {
+                } elseif {[dict get $figures $name] > $limit} {
                     lappend session_failures "$mode $corner: $name [dict get $figures $name]"
                 }
             }
@@ -112,7 +113,7 @@ if {$job eq "table"} {
                 }
                 lappend failures {*}[lrange $row_failures [llength $session_failures] end]
                 lappend rows [list $mode $corner $check [signed $wns] [unsigned $tns] [signed $top_wns] [unsigned $top_tns] \
-                    $difference [figure $figures unconstrained_endpoints] \
+                    $difference "[figure $figures unconstrained_endpoints] ([figure $figures unnamed_unconstrained_endpoints])" \
                     [figure $figures unwired_loaded_drivers] [expr {[llength $row_failures] ? "FAIL" : "pass"}]]
             }
         }
@@ -121,7 +122,9 @@ if {$job eq "table"} {
     set table "Flat timing of [flow_env DESIGN], top from its [flow_env FLAT_TOP_FROM] stage\n"
     append table [format_table {Mode Corner Check {WNS (ps)} {TNS (ps)} {Top WNS} {Top TNS} {Flat-top WNS} \
         Unconstrained Unwired Result} $rows]
-    append table "Top figures from $top_report. Unwired counts drivers with loads and no parasitics.\n"
+    append table "Top figures from $top_report. Unconstrained counts endpoints without a timing check, and in\n"
+    append table "parentheses those that [flow_env FLAT_NAMED_ENDPOINTS] does not name. Unwired counts drivers with\n"
+    append table "loads and no parasitics.\n"
     foreach failure $failures { append table "FAIL $failure\n" }
     append table [expr {[llength $failures] ? "flat timing: FAIL, [llength $failures] failures\n" : "flat timing: pass\n"}]
     set channel [open $build_dir/flat_timing.txt w]
@@ -198,12 +201,52 @@ puts -nonewline $channel $unconstrained_text
 close $channel
 # The check prints nothing when every endpoint is constrained, but other
 # warnings of the session may come with it.
-if {![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained_text -> unconstrained]} {
+if {![regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)*)} $unconstrained_text -> \
+        unconstrained listed]} {
     if {[regexp -nocase {unconstrained} $unconstrained_text]} {
         error "flat: cannot read the count of unconstrained endpoints"
     }
     set unconstrained 0
+    set listed ""
 }
+set endpoints [regexp -all -inline {\S+} $listed]
+if {[llength $endpoints] != $unconstrained} {
+    error "flat: [llength $endpoints] unconstrained endpoints listed, $unconstrained counted"
+}
+
+# Endpoints that are unconstrained by design are named in a file of patterns,
+# each with its mode and reason. Every other one counts against a limit of 0,
+# and a pattern that names nothing in its mode is stale and counts too.
+set named_file [flow_env FLAT_NAMED_ENDPOINTS]
+set patterns {}
+foreach line [split [read_file $named_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+\S} $line -> modes pattern]} {
+        error "flat: cannot read the line '$line' of $named_file"
+    }
+    if {$mode in [split $modes ,]} { dict set patterns $pattern 0 }
+}
+set unnamed {}
+foreach endpoint $endpoints {
+    set found 0
+    foreach pattern [dict keys $patterns] {
+        if {[string match $pattern $endpoint]} {
+            dict incr patterns $pattern
+            set found 1
+            break
+        }
+    }
+    if {!$found} { lappend unnamed $endpoint }
+}
+set stale {}
+dict for {pattern count} $patterns {
+    if {!$count} { lappend stale $pattern }
+}
+set channel [open $build_dir/reports/unnamed.$mode.$corner.txt w]
+foreach endpoint $unnamed { puts $channel "unnamed $endpoint" }
+foreach pattern $stale { puts $channel "stale $pattern" }
+close $channel
+foreach endpoint [lrange $unnamed 0 19] { puts "flat: $endpoint is unconstrained and not named in $named_file" }
 
 set figures [list \
     setup_wns_ps [format %.1f [worst_slack -max]] \
@@ -211,6 +254,8 @@ set figures [list \
     hold_wns_ps [format %.1f [worst_slack -min]] \
     hold_tns_ps [format %.1f [total_negative_slack -min]] \
     unconstrained_endpoints $unconstrained \
+    unnamed_unconstrained_endpoints [llength $unnamed] \
+    stale_endpoint_patterns [llength $stale] \
     unannotated_drivers $unannotated \
     partially_annotated_drivers $partial \
     unwired_loaded_drivers $unwired \

@@ -13,7 +13,8 @@ FLAT_CORNERS := slow fast
 FLAT_LEVEL ?= $(FLAT_TOP)
 FLAT_DIR := build/flat$(patsubst $(FLAT_TOP)%,%,$(FLAT_LEVEL))
 FLAT_SDC := $(sort $(wildcard constraints/$(FLAT_TOP).*.sdc constraints/$(FLAT_LEVEL).*.sdc))
-FLAT_SCRIPTS := flow/lib.tcl flow/route_lib.tcl flow/flat_timing.tcl
+FLAT_NAMED_ENDPOINTS := flow/flat_unconstrained.txt
+FLAT_SCRIPTS := flow/lib.tcl flow/route_lib.tcl flow/flat_timing.tcl $(FLAT_NAMED_ENDPOINTS)
 
 # The specification's limits for the core clock
 CLOCK_INSERTION_LIMIT_PS := 640
@@ -51,8 +52,14 @@ FLAT_LATE_CLOCK_STAGES := 4
 FLAT_LATE_FILL := $(FLAT_RUN)/late_fill
 FLAT_LATE_FILL_STAGES := 12
 
+# The third fault case reads the top's constraints with no output delay on
+# lane bus 2, which leaves the paths from u_part2's lane registers to the pins
+# untimed. It must fail on unconstrained endpoints that no reason names.
+FLAT_UNTIMED := $(FLAT_RUN)/untimed_lane
+FLAT_UNTIMED_LANE := 2
+
 FLAT_ENV = $(LAYOUT_ENV) DESIGN=$(FLAT_TOP) FLAT_PARTS='$(FLAT_PARTS)' FLAT_MODES='$(FLAT_MODES)' \
-	FLAT_CORNERS='$(FLAT_CORNERS)' FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	FLAT_CORNERS='$(FLAT_CORNERS)' FLAT_NAMED_ENDPOINTS=$(FLAT_NAMED_ENDPOINTS) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	SDC_FUNC=constraints/$(FLAT_LEVEL).func.sdc SDC_SHIFT=constraints/$(FLAT_LEVEL).shift.sdc \
 	CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
@@ -91,15 +98,22 @@ $(FLAT_LATE_FILL)/$(FLAT_TOP).v: $(FLAT_RUN)/inputs.hash $(FLAT_TOP_MADE) tests/
 	@tests/cases/delay_partition_pin.tcl $(FLAT_TOP_NETLIST) $@ $(FLAT_FAULT_PART) fill0_valid \
 		$(FLAT_LATE_FILL_STAGES) $(FLAT_FAULT_CELL)
 
+# FAULT CONSTRAINTS
+$(FLAT_UNTIMED)/sdc/$(FLAT_LEVEL).func.sdc: $(FLAT_SDC) tests/cases/untime_lane_outputs.py
+	@python3 tests/cases/untime_lane_outputs.py --constraints constraints --level $(FLAT_LEVEL) \
+		--lane $(FLAT_UNTIMED_LANE) --out $(dir $@)
+
 # FLAT SESSIONS
 # One session a mode and corner. The functional sessions also write the
-# arrival of clk at every register.
-# $(call flat_sessions,DIR,TOP NETLIST,TOP SPEF,PREREQUISITES)
+# arrival of clk at every register. A fault case may read constraints of its
+# own from a folder, which then holds both modes.
+# $(call flat_sessions,DIR,TOP NETLIST,TOP SPEF,PREREQUISITES,CONSTRAINTS FOLDER)
 define flat_sessions
 $(1)/reports/timing.%.txt: $(FLAT_RUN)/inputs.hash $(4) $(FLAT_SCRIPTS) $(FLAT_SDC)
 	@$$(call run_layout,flow/flat_timing.tcl,$(1)/logs/timing.$$*.log,$$(FLAT_ENV) BUILD_DIR=$(1) FLAT_JOB=corner \
 		FLAT_MODE=$$(word 1,$$(subst ., ,$$*)) FLAT_CORNER=$$(word 2,$$(subst ., ,$$*)) \
-		FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(3))
+		FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(3) \
+		$(if $(5),SDC_FUNC=$(5)/$(FLAT_LEVEL).func.sdc SDC_SHIFT=$(5)/$(FLAT_LEVEL).shift.sdc))
 
 $(1)/reports/clocks.%.tsv: $(1)/reports/timing.func.%.txt
 	@test -r $$@ || { echo "flat: $$@ is missing, remove $$< to run its session again"; exit 1; }
@@ -108,6 +122,8 @@ $(eval $(call flat_sessions,$(FLAT_RUN),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(F
 FLAT_FAULT_MADE := $(filter %.spef,$(FLAT_TOP_MADE))
 $(foreach fault,$(FLAT_LATE_CLOCK) $(FLAT_LATE_FILL),\
 	$(eval $(call flat_sessions,$(fault),$(fault)/$(FLAT_TOP).v,$(FLAT_TOP_SPEF),$(fault)/$(FLAT_TOP).v $(FLAT_FAULT_MADE))))
+$(eval $(call flat_sessions,$(FLAT_UNTIMED),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TOP_MADE) \
+	$(FLAT_UNTIMED)/sdc/$(FLAT_LEVEL).func.sdc,$(FLAT_UNTIMED)/sdc))
 
 # TABLES
 # $(call flat_table,SCRIPT,DIR) writes DIR/SCRIPT.txt and DIR/SCRIPT.summary and
@@ -126,13 +142,21 @@ clock-skew: $(call flat_clock_files,$(FLAT_RUN)) flow/clock_skew.tcl
 # FAULT CASES
 # Each passes only when its check fails on its fault for the reason that the
 # fault gives.
-flat-timing-fails: $(call flat_timing_files,$(FLAT_LATE_FILL))
+flat-timing-fails: $(call flat_timing_files,$(FLAT_LATE_FILL)) $(call flat_timing_files,$(FLAT_UNTIMED))
 	@$(call flat_table,flat_timing,$(FLAT_LATE_FILL))
 	@if grep -qx 'result fail' $(FLAT_LATE_FILL)/flat_timing.summary \
 		&& grep -q '^failure func slow setup: WNS -' $(FLAT_LATE_FILL)/flat_timing.summary; then \
 		echo "caught late_fill: $$(grep -m1 '^failure func slow setup: WNS -' $(FLAT_LATE_FILL)/flat_timing.summary)"; \
 	else \
 		echo "MISSED late_fill: no negative setup slack (see $(FLAT_LATE_FILL)/flat_timing.txt)"; exit 1; \
+	fi
+	@$(call flat_table,flat_timing,$(FLAT_UNTIMED))
+	@if grep -qx 'result fail' $(FLAT_UNTIMED)/flat_timing.summary \
+		&& grep -q '^failure func slow: unnamed_unconstrained_endpoints [1-9]' $(FLAT_UNTIMED)/flat_timing.summary \
+		&& grep -q '^unnamed lane$(FLAT_UNTIMED_LANE)_data' $(FLAT_UNTIMED)/reports/unnamed.func.slow.txt; then \
+		echo "caught untimed_lane: $$(grep -m1 '^failure func slow: unnamed_unconstrained_endpoints' $(FLAT_UNTIMED)/flat_timing.summary)"; \
+	else \
+		echo "MISSED untimed_lane: no unnamed unconstrained endpoint on lane bus $(FLAT_UNTIMED_LANE) (see $(FLAT_UNTIMED)/flat_timing.txt)"; exit 1; \
 	fi
 
 clock-skew-fails: $(call flat_clock_files,$(FLAT_LATE_CLOCK)) flow/clock_skew.tcl
