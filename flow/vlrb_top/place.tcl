@@ -98,6 +98,36 @@ global_placement -timing_driven -routability_driven -density 0.45 -incremental
 foreach group [[db_block] getGroups] { drop_group $group }
 odb::dbBlockage_destroy $band_limit
 
+# STATUS GATHERING
+# A cell with inputs on several partitions' status pins (the stall OR) can be
+# left in the empty north channel, because the strip under the partitions is
+# full. Its wires then climb the partitions' height twice on the way to the
+# APB counters. Such a cell is moved straight down to just under the
+# partitions, where the status pins are, before the repair sees it.
+set part_south 1e12
+set part_insts {}
+foreach inst [[db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_part* [$inst getName]]} {
+        lappend part_insts $inst
+        set part_south [expr {min($part_south, [[$inst getBBox] yMin])}]
+    }
+}
+set moved 0
+foreach inst $part_insts {
+    foreach iterm [$inst getITerms] {
+        if {![string match stat_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[[$cell getMaster] isBlock]} continue
+            lassign [$cell getLocation] x y
+            if {$y < $part_south} continue
+            $cell setLocation $x [expr {$part_south - [dbu 2.0]}]
+            incr moved
+        }
+    }
+}
+puts "place: $moved status cells moved under the partitions"
+
 # PORT BUFFERS
 # Each port gets a buffer of its own, placed next to its pin. The scan enable and
 # test mode stand under case analysis, which the command passes over.
