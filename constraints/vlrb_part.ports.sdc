@@ -33,8 +33,8 @@ set release_ports [get_ports {rel_valid rel_last rel_bank* rel_row* rel_head* cf
 set_input_delay {*}$outside -max 300 $release_ports
 set_input_delay {*}$outside -min 0 $release_ports
 
-# The synchronized core reset comes from the top's synchronizer across the strip,
-# like the release inputs. It feeds only synchronous resets and clock-gate enables.
+# The core reset comes from a register in the top's strip, like the release
+# inputs, and feeds one register, the partition's own copy of the reset.
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
