@@ -12,30 +12,36 @@ Testbench
 The testbench plays the sequencer, both memory link partners, the lanes
 and an APB master, and it predicts every output with a reference model.
 
-============================  ===============================================
-File                          Contents
-============================  ===============================================
-``tb/vlrb_tb.sv``             clocks, resets, the pin engine, the traffic
-                              generators, the APB master and the ten runs
-``tb/vlrb_model.sv``          reference model: slot occupancy, release head,
-                              the block's view of the partners' credits,
-                              ERROR, ERROR_TAG, counters and STATUS
-``tb/vlrb_load.sv``           one occupancy of a slot: length, data of each
-                              quarter, which quarters arrived and when
-``tb/vlrb_link_partner.sv``   one link partner: credit count, the beats it
-                              holds, the order in which it sends them
-``tb/vlrb_beat.sv``           one beat waiting at a partner
-``tb/cells/``                 a behavioural model of the kit's clock gate
-``tests/cases/bench_faults.py``              copies of the RTL with one fault each, and the
-                              run that must fail on each (see Faults in
-                              copies of the RTL)
-============================  ===============================================
+===============================  ============================================
+File                             Contents
+===============================  ============================================
+``tb/vlrb_tb.sv``                clocks, resets, the pin engine, the traffic
+                                 generators, the APB master, the ten runs
+                                 and one probe
+``tb/vlrb_model.sv``             reference model: slot occupancy, release
+                                 head, the block's view of the partners'
+                                 credits, ERROR, ERROR_TAG, counters and
+                                 STATUS
+``tb/vlrb_load.sv``              one occupancy of a slot: length, data of
+                                 each quarter, which quarters arrived and
+                                 when, and the data released
+``tb/vlrb_link_partner.sv``      one link partner: credit count, the beats
+                                 it holds, the order in which it sends them
+``tb/vlrb_beat.sv``              one beat waiting at a partner, and the edge
+                                 at which it was sampled
+``tb/cells/``                    a behavioural model of the kit's clock gate
+``tests/cases/bench_faults.py``  copies of the RTL with one fault each, and
+                                 the run that must fail on each (see Faults
+                                 in copies of the RTL)
+===============================  ============================================
 
 The engine acts twice in each core cycle. At every edge with ``rst_n``
 high it commits what the block did at that edge (credit pulses, beats
 taken, the dispatch handshake, lane transfers) into the model. A quarter of
 a period later it drives the inputs for the next edge. A test runs between
-the two, so it never races the engine.
+the two, so it never races the engine. A fall of ``rst_n`` resets the model
+and the partners at once, even when the pulse ends before the next edge,
+because the block's synchronizers clear on any pulse.
 
 The model follows the VLRB specification and the VLRB interface document
 and holds no copy of the block's pipeline. It takes each beat as
@@ -74,7 +80,8 @@ the engine, and its length in simulated time.
 Run             Time      Checks of its own
 ==============  ========  =====================================================
 ``workload``    2.1 us    stall and fill figures, CYCLES over the window,
-                          counters, ERROR
+                          counters, ERROR, and with plusargs the mean stall
+                          figure of many windows against a limit
 ``random``      0.8 us    6-cycle lane-ready latency on every release while
                           ``lane_ready`` toggles
 ``lengths``     2.2 us    9-cycle fill-to-lane latency, 32 slots in flight, a
@@ -88,22 +95,26 @@ Run             Time      Checks of its own
                           sustained conflicts with caching off, link 1 lagging
                           by one to three cycles at six windows, slot reuse
                           after 31 short loads
-``illegal``     2.8 us    every error bit, ERROR_TAG after a DUPLICATE or
+``illegal``     7.8 us    every error bit, ERROR_TAG after a DUPLICATE or
                           BAD_LENGTH, on both links at one edge, across a clear
                           and across core resets, beats before the first
                           credit, NO_CREDIT on link 0 alone, NO_CREDIT beats
-                          up to a core reset
-``apb``         52.6 us   every register, RW1C, byte offsets, every unmapped
+                          up to a core reset, a copy of a quarter around its
+                          group's release and the slot's next occupancy
+``apb``         55.7 us   every register, RW1C, byte offsets, every unmapped
                           word below 0x080 and every mapped word with one of
                           address bits 7 to 11 set, STALLS and RGS_HITSq,
-                          CYCLES past 65,535
+                          CYCLES past 65,535, STATUS around releases with all
+                          32 slots in use and in traffic, ``disp_ready`` after
+                          a full block frees its tail slot
 ``core_reset``  2.4 us    ``rst_n`` in mid-traffic and just before an edge with
                           a dispatch, a credit pulse or a release, an access in
                           the first cycle after release, cached groups across
                           a core reset
-``apb_reset``   1.5 us    ``presetn`` alone, during a write and while
+``apb_reset``   27.3 us   ``presetn`` alone, during a write and while
                           ``apb_pready`` is high, accesses during and across a
-                          core reset
+                          core reset, 380 single accesses against ``rst_n``
+                          pulses, partly at a core period of 714 ps
 ``mixed``       11.7 us   RGS hits per partition, window edges, fills far
                           outside the window, FIFO replacement order with one
                           and with two fills a cycle
@@ -150,6 +161,150 @@ Some of the cases need a word of explanation.
   match the cycles counted between the accesses. The run's watchdog is
   44.5 us longer for this.
 
+Late duplicates
+~~~~~~~~~~~~~~~
+
+In each case of the ``illegal`` run slot s holds one group of two quarters,
+both written, and ``lane_ready`` is high at one edge n alone. Release select
+then takes the group at edge r = n+2 and frees the slot. A second copy of
+quarter (s, 0, 0) with other data is sampled at one edge from r-4 to r+1, on
+link 0 and then on link 1. ERROR must read DUPLICATE alone, and the
+testbench checks the copy's sampling edge and the release select edge.
+
+Slot s is then taken again after 31 loads of one element. Their beats are
+sent while the lanes hold their head, so only the first two are cached in
+partition 0. A copy cached after its group's release would therefore still
+be in the store at depth 16, and the new group 0 would read it. The new
+occupancy must release its own data, and ERROR must stay clear.
+
+Two more cases, one on each link, send the copy at r-2 right behind a beat
+of another load for partition 0. That beat meets the bank read of the
+release at r-1, whose group was filled with caching off, and waits one
+cycle, so the copy waits in the fill port's second buffer entry. STALLS
+must rise by exactly one.
+
+On the RTL of commit ``f9a3026`` the two cases at r-2 and the two behind
+another beat fail, and lane bus 0 carries the OR of the new quarter and the
+copy (``make sim TEST=illegal``, and a copy of the testbench that ran each
+case alone). The other cases pass there too, because a copy cached by r+1 is
+cleared by the release's compare and a later one lies outside the window.
+
+STATUS with every slot in use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench cannot choose the core cycle that executes a read, so the
+``apb`` run holds every STATUS read to a rule. Slots in use must equal the
+tail slot less the head slot, mod 32, and must be 0 or 32 when the two are
+equal.
+
+The run fills all 32 slots with one-group loads, sends every beat and keeps
+a 33rd load waiting at the sequencer. In each of 32 trials a STATUS read is
+started and ``lane_ready`` is high at one edge, which frees the head slot at
+release select edge r. The edge moves by one core cycle a trial over 16
+cycles around the read, twice, so that some read executes in the cycle
+after r. The run then makes 48 reads back to back while one-group loads
+come and go at random with ``lane_ready`` high half of the time.
+
+Each trial also finds the first edge after r at which the sequencer samples
+``disp_ready`` high. It is r+2 in every trial (``disp_ready_after_free``),
+as the VLRB interface document gives in section Dispatch, and the run fails
+on any other edge.
+
+On the RTL of commit ``f9a3026`` reads 6 and 22 of the trials returned
+0x000A0B20 and 0x001A1B20, 32 slots in use with the head slot one past the
+tail slot, and reads in traffic failed as well (``make sim TEST=apb``).
+
+APB accesses against core resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the ``apb_reset`` run the testbench makes 380 single
+accesses, each against one ``rst_n`` pulse, with both clocks running. Writes
+go to CONFIG and reads to ID, by turns. Each access is classed by where its
+pulse fell, with p1, p2 and p3 the first three ``pclk`` edges after ``rst_n``
+rises, and must complete as the table gives.
+
+=============================================  ================================
+Case                                           Completion
+=============================================  ================================
+the access completed before ``rst_n`` fell     normal
+``apb_pready`` was high when ``rst_n`` fell    normal, or ``apb_pslverr`` and
+                                               zero
+``rst_n`` fell after the setup edge, with      ``apb_pslverr``, zero, no effect
+``apb_pready`` low
+``rst_n`` was low at the setup edge            ``apb_pslverr``, zero, no effect
+the setup edge is p1                           ``apb_pslverr``, zero, no effect
+the setup edge is p2                           ``apb_pslverr`` and no effect, or
+                                               normal with its effect
+the setup edge is p3 or later                  normal, with its effect
+=============================================  ================================
+
+After each write CONFIG is read back. It must hold its reset value 12, or
+the written value after a normal completion at p2 or later. A write
+completed before the fall is undone by the reset.
+
+The pulses last 0.3, 0.83 and 2.1 ns and 10 and 30 core periods, and fall
+every 0.8 ns from 16 ns before the setup edge to 26 ns after it. The cases
+first found come before them:
+
+* a write of 15 with ``rst_n`` low from 2.96 ns before its setup edge for
+  736 ps
+* reads whose setup edge lies inside a pulse of 0.83 ns
+* a write of 13 whose setup edge comes 1.6 ns before a pulse of 0.87 ns
+* writes at p2 after a pulse of 10 core periods that rises at ten phases
+  from 53 ps to 2.3 ns before p1
+
+The run then sets the core period to 714 ps and the ``pclk`` period to
+4.998 ns. It repeats a read against a 40 ns pulse that falls 10.1 ns after
+its setup edge, and sweeps pulses of 0.4 and 1.3 ns and 10 core periods
+every 1.3 ns. Both periods return to their values before the run goes on.
+
+Both edges of a pulse are kept at least 4 ps from every clock edge, so that
+the testbench never races a synchronizer. The run fails if a class is never
+met. It prints the count of each class, which ``make sim-all`` gave on the
+current RTL as follows.
+
+=============================================  ==============  ==============
+Case                                           676 ps, pclk    714 ps, pclk
+                                               5 ns            4.998 ns
+=============================================  ==============  ==============
+the access completed before ``rst_n`` fell     5 normal        3 normal
+``apb_pready`` was high when ``rst_n`` fell    35 normal       12 normal
+``rst_n`` fell after the setup edge            126 refused     46 refused
+``rst_n`` was low at the setup edge            34 refused      8 refused
+the setup edge is p1                           25 refused      11 refused
+the setup edge is p2                           15 normal, 20   7 normal, 4
+                                               refused         refused
+the setup edge is p3 or later                  20 normal       9 normal
+=============================================  ==============  ==============
+
+The writes at p2 after a pulse of 10 core periods complete with
+``apb_pslverr`` at nine of the ten phases and normally at the last, on the
+current RTL and on that of commit ``f9a3026`` alike. Both outcomes are
+allowed at p2.
+
+On the RTL of commit ``f9a3026`` 140 of the 380 accesses broke the table, in
+a copy of the testbench that went on after four failures. 124 completed
+normally where they had to be refused, and 16 completed with
+``apb_pslverr`` but changed CONFIG. All of them had their setup edge before
+p2.
+
+A copy behind a backlog
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim TEST=duplicate_backlog`` runs a probe that ``design.json`` and
+``make sim-all`` leave out, because the interface gives no outcome for its
+case. A copy of quarter (s, 0, 0) is sampled on link 0 at the release select
+edge r of slot s, behind 40 beats in link 0's skid queue, since both links
+send to one bank of partition 1. All 32 slots are in use, so slot s is taken
+again at r+2, and its new quarter 0 is sampled on link 1 at r+4. Link 0 gets
+its last credit back at r+24, after the copy has left its queue.
+
+On the current RTL the new occupancy's group 0 carries the copy's data, and
+ERROR reads DUPLICATE, because the copy's fill report finds the new
+quarter's bit already set. The VLRB interface document, section Errors,
+says that such a copy is taken as data of the new occupancy, a case that
+the link's no-duplicate rule excludes.
+
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
@@ -182,39 +337,83 @@ more than 12 groups ahead of the head and are not cached. Their releases
 then read the banks, and those reads block fills. That order was not
 adopted.
 
+Plusargs give the run more windows (``+windows``, ``+window_cycles`` and
+``+start_cycles``) and a limit (``+stall_limit``). Each window then starts
+from an empty block, after the loads before it have drained, because the
+stall rate drifts over tens of thousands of cycles. In two continuous runs
+of 100 windows of 5,000 cycles at depth 2 on the RTL of commit ``f9a3026``,
+made with a copy of the testbench that printed each window, neighbouring
+windows correlated by 0.75 and 0.56, and windows four apart still by 0.28.
+The run prints the mean ``fill_stall_pct`` of its windows with their
+standard deviation and the standard error of the mean, the cycles measured
+and ``fills_per_cycle``. It fails when the mean is at or over the limit, or
+when ``fills_per_cycle`` is under 1.9.
+
 Figures
 -------
 
 The figures below come from ``make sim-all`` and ``make sim-depth`` on the
 current RTL, and from the sign-off's bench check, which runs the same
 testbench in Verilator. The two simulators draw different random streams,
-so the stall figure differs between them.
+so the stall figure of one window differs between them.
 
-==========================  ==========  ==========  =========  ================
-Figure                      Depth 16    Depth 16    Depth 2    Limit
-                            (make)      (sign-off)
-==========================  ==========  ==========  =========  ================
-``fill_stall_pct``          1.628       1.315       13.651     5 (15 at depth
-                                                               2)
-``fills_per_cycle``         2.0000      2.0000      2.0000     at least 1.9
-``fill_to_lane_cycles``     9           9           9          10
-``ready_to_lane_cycles``    6           6           6          7, fixed for all
-==========================  ==========  ==========  =========  ================
+==========================  ==========  ==========  ==========  ===============
+Figure                      Depth 16    Depth 16    Depth 2     Limit
+                            (make       (sign-off)  (make
+                            sim-all)                sim-depth)
+==========================  ==========  ==========  ==========  ===============
+``fill_stall_pct``          1.628       1.315       13.404      5 (15 at depth
+                                                                2)
+``fills_per_cycle``         2.0000      2.0000      2.0000      at least 1.9
+``fill_to_lane_cycles``     9           9           9           10
+``ready_to_lane_cycles``    6           6           6           7, fixed for
+                                                                all
+``disp_ready_after_free``   2           2           2           2
+==========================  ==========  ==========  ==========  ===============
 
-All ten runs took 3.68 s together in Verilator in the sign-off's bench
-check of the top and 3.63 s in that of the partition (runs
-``signoff_top`` and ``signoff_part`` below), against the 40 s that the
-sign-off allows. The carry stretch of the ``apb`` run adds about 2 s, as
-timed with ``make sim``.
+The depth 16 stall and fill figures come from one window of 1,500 cycles.
+The depth 2 stall figure is the mean of the measurement that ``make
+sim-depth`` makes at both depths, which the next table gives. The one
+window of its ``workload`` run read 11.584.
+
+=====================================  ===========  ===========  ======
+Measurement (``make sim-depth``)       Depth 16     Depth 2      Limit
+=====================================  ===========  ===========  ======
+windows of 40,000 cycles               32           96
+cycles measured                        1,283,312    3,849,940
+mean ``fill_stall_pct``                1.379        13.404       5, 15
+standard deviation of one window       0.582        1.202
+standard error of the mean             0.103        0.123
+``fills_per_cycle``                    2.0000       2.0000       1.9
+=====================================  ===========  ===========  ======
+
+The RTL of commit ``f9a3026`` gives a mean of 15.653 at depth 2 with the
+same measurement (standard error 0.105), which fails its limit.
+
+All ten runs took 6.16 s together in the sign-off's bench check of the top
+(``--only design,bench``), against the 40 s that the sign-off allows. The
+longest are ``apb`` (2.67 s, most of it the carry stretch), ``apb_reset``
+(1.59 s, most of it the accesses against core resets) and ``mixed``
+(0.68 s). We did not repeat the partition's bench check, which runs the
+same ten runs.
 
 Depth regression
 ----------------
 
 ``make sim-depth`` copies the RTL twice, sets the partition's
 ``RGS_DEPTH`` default to 2 in one copy and 16 in the other, and runs all
-ten runs on each. ``vlrb_top`` never overrides the parameter. Both depths
-pass with the present testbench, which we ran with the same steps in
-folders of our own (``build/bench/depth2`` and ``build/bench/depth16``).
+ten runs on each. ``vlrb_top`` never overrides the parameter. It then makes
+the stall measurement of the ``workload`` run on both copies at once, with
+a limit of 15% at depth 2 and 5% at depth 16, and passes only if both
+measurements and all 20 runs pass. ``DEPTH_ROOT`` moves the copies out of
+``build/sim``.
+
+``make sim-depth`` on the current RTL took 4 min 14 s, and both
+measurements and all 20 runs passed. The FIFO order test of the ``mixed``
+run follows the window limit of the VLRB specification, section
+Recent-group store. A store of D entries under 10 is expected to hit on
+releases D to 2D-1 of the 20 held groups, since only the first 2D are
+cached, and a larger one on the last D.
 
 Four-state reset check
 ----------------------
@@ -411,12 +610,15 @@ Weaknesses
   much.
 * ``test_mode`` stays low in every run. Top mutant 106 differs from the
   design only when it changes during a reset.
-* The APB clock keeps one phase (1.3 ns after the core clock) and one ratio,
-  so the handshake meets only a few phase relations.
-* Three collisions that the interface defines are not forced: an ERROR
-  clear and a new error of that kind at one edge, a COUNT_CLEAR write and
-  counted events at one edge, and a reset release in every phase of an APB
-  access.
+* Outside the accesses against core resets in the ``apb_reset`` run, the
+  APB clock keeps one phase (1.3 ns after the core clock) and one ratio, so
+  the handshake meets only a few phase relations. Those accesses move the
+  reset, not the clocks, and use two period pairs.
+* Two collisions that the interface defines are not forced: an ERROR clear
+  and a new error of that kind at one edge, and a COUNT_CLEAR write and
+  counted events at one edge.
+* The ``duplicate_backlog`` probe is not part of ``make sim-all`` or of the
+  sign-off's bench, and nothing fails on its outcome.
 * The idle lane check skips the first 3 edges after a core reset, and lane
   data is not checked after a reset until the bus's first transfer.
 * The released data of a group with a duplicate quarter is not checked,

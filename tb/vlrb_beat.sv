@@ -6,6 +6,7 @@ class vlrb_beat;
   bit without_credit;             // sent even when the partner holds no credit
   longint rank;                   // place in the partner's queue, for reordered traffic
   int epoch;                      // core resets seen before the beat was requested
+  longint sent_at;                // core edge at which the block sampled it, 0 until sent
   static int resets = 0;
 
   function new(bit [9:0] tag, logic [511:0] data, longint not_before, bit without_credit = 0);
@@ -15,5 +16,6 @@ class vlrb_beat;
     this.without_credit = without_credit;
     rank = 0;
     epoch = resets;
+    sent_at = 0;
   endfunction
 endclass

@@ -33,14 +33,15 @@ class vlrb_link_partner;
     waiting.push_back(beat);
   endfunction
 
-  // Ahead of every waiting beat of a higher rank
+  // Ahead of every waiting beat of a higher rank. The queue is kept in rank order and new
+  // beats rank near its end, so the search starts there.
   function void insert(vlrb_beat beat);
-    for (int index = 0; index < waiting.size(); index++)
-      if (waiting[index].rank > beat.rank) begin
-        waiting.insert(index, beat);
-        return;
-      end
-    waiting.push_back(beat);
+    int index;
+
+    index = waiting.size();
+    while (index > 0 && waiting[index - 1].rank > beat.rank)
+      index--;
+    waiting.insert(index, beat);
   endfunction
 
   function bit idle();

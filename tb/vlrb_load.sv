@@ -8,6 +8,7 @@ class vlrb_load;
   bit arrived [32];               // sampled by the block as a legal beat
   longint arrival [32];
   bit duplicated [8];
+  logic [511:0] released [32];    // data that the lanes took, by quarter
   longint claimed;                // edge at which the slot was offered again, 0 while not
 
   function new(int slot, int length, int number);

@@ -214,6 +214,7 @@ class vlrb_model;
                             at_edge - load.arrival[index]);
         return;
       end
+      load.released[index] = data[512*quarter +: 512];
       if (!load.duplicated[head_group] && data[512*quarter +: 512] !== load.data[index]) begin
         problem = $sformatf("at_edge %0d: tag 0x%02h lane %0d data mismatch, expected ...%032h, seen ...%032h", at_edge,
                             expected_tag, quarter, load.data[index][127:0], data[512*quarter +: 128]);

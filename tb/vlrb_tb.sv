@@ -27,14 +27,16 @@ module vlrb_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
 
-  localparam real PCLK_PERIOD = 5.0;
   localparam real APB_DRIVE = 1.0;
   localparam real WATCHDOG_NS = 40000.0;
   localparam real CARRY_NS = 44500.0;       // 65,600 core cycles, for the apb run alone
+  localparam real TRIALS_NS = 40000.0;      // accesses against core resets, for the apb_reset run alone
 
   // CLOCKS AND RESETS
   real period_ns = 0.676;
+  real period_default = 0.676;    // from +period_ns
   real drive_ns = 0.169;
+  real pclk_period = 5.0;
   bit clocks_on = 0;
   logic clk = 0;
   logic pclk = 0;
@@ -128,6 +130,7 @@ module vlrb_tb;
 
   // BENCH STATE
   string test = "";
+  string section = "";            // named in failure messages while set
   int failures = 0;
   vlrb_model model;
   vlrb_link_partner partner [2];
@@ -178,10 +181,16 @@ module vlrb_tb;
   longint apb_started = 0;
   longint apb_finished = 0;
   bit apb_busy = 0;
+  real apb_setup_at = 0.0;        // pclk edges of the last access: setup, apb_pready rising, completion
+  real apb_ready_at = 0.0;
+  real apb_done_at = 0.0;
 
   // REPORTING
   function automatic void fail(string text);
-    $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test, text);
+    if (section != "")
+      $display("BENCH FAIL at %0.3f ns (%s, %s): %s", $realtime, test, section, text);
+    else
+      $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test, text);
     failures++;
     if (failures >= 4)
       $finish;
@@ -207,15 +216,41 @@ module vlrb_tb;
   initial begin
     wait (clocks_on);
     #1.3;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
   end
 
   initial begin
     wait (clocks_on);
-    #(WATCHDOG_NS + (test == "apb" ? CARRY_NS : 0.0));
+    #(WATCHDOG_NS + (test == "apb" ? CARRY_NS : 0.0) + (test == "apb_reset" ? TRIALS_NS : 0.0)
+      + 1.5 * period_ns * windows * window_cycles);
     fail("watchdog: the run did not finish");
     $finish;
   end
+
+  real clk_rose = 0.0;            // latest rising edge of each clock
+  real pclk_rose = 0.0;
+
+  always @(posedge clk)
+    clk_rose = $realtime;
+
+  always @(posedge pclk)
+    pclk_rose = $realtime;
+
+  // A time at least 4 ps from every rising edge of both clocks, so that an rst_n edge
+  // never meets a clock edge in the same time step
+  function automatic real clear_of_edges(real at);
+    real gap;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      gap = (at - clk_rose) - period_ns * $floor((at - clk_rose) / period_ns);
+      if (gap < 0.004 || gap > period_ns - 0.004)
+        at += 0.009;
+      gap = (at - pclk_rose) - pclk_period * $floor((at - pclk_rose) / pclk_period);
+      if (gap < 0.004 || gap > pclk_period - 0.004)
+        at += 0.009;
+    end
+    return at;
+  endfunction
 
   // CORE EDGE
   always @(posedge clk) begin
@@ -243,6 +278,13 @@ module vlrb_tb;
     drive_edge();
   end
 
+  // A pulse shorter than a period can fall between two edges and still reset the block
+  always @(negedge rst_n)
+    if (judging && !in_reset) begin
+      enter_reset();
+      in_reset = 1;
+    end
+
   always @(posedge pclk) begin
     if (!presetn) begin
       if (apb_judging && apb_pready)
@@ -251,9 +293,17 @@ module vlrb_tb;
     end
   end
 
-  // The partners clear their counts and the memory side drops what it still owed.
+  // The partners clear their counts and the memory side drops what it still owed. The ports
+  // close at once, so nothing seen before the reset is committed at the next edge.
   function automatic void enter_reset();
     vlrb_beat::resets++;
+    disp_ready_seen = 0;
+    credit_seen = 0;
+    lane_valid_seen = 0;
+    sent[0] = null;
+    sent[1] = null;
+    rsp0_valid = 1'b0;
+    rsp1_valid = 1'b0;
     model.reset();
     partner[0].reset();
     partner[1].reset();
@@ -366,8 +416,11 @@ module vlrb_tb;
 
     // The memory side must drop every response requested before a core reset
     for (int link = 0; link < 2; link++)
-      if (sent[link] != null && sent[link].epoch != vlrb_beat::resets)
-        fail($sformatf("link %0d sent tag 0x%03h, requested before the last core reset", link, sent[link].tag));
+      if (sent[link] != null) begin
+        sent[link].sent_at = core_edge + 1;
+        if (sent[link].epoch != vlrb_beat::resets)
+          fail($sformatf("link %0d sent tag 0x%03h, requested before the last core reset", link, sent[link].tag));
+      end
 
     // Plain ifs, because coverage builds evaluate both arms of a ?: on a null handle
     rsp0_valid = 1'b0;
@@ -523,12 +576,16 @@ module vlrb_tb;
         end
   endfunction
 
-  // Every beat of a pending load that no partner holds yet
-  function automatic void queue_rest(longint not_before);
+  // Every beat of a pending load that no partner holds yet, on random links unless one is given
+  function automatic void queue_rest(longint not_before, int link = -1);
     foreach (model.pending[position])
       for (int index = 0; index < 32; index++)
-        if (model.pending[position].present(index / 4, index % 4) && !model.pending[position].queued[index])
-          queue_beat($urandom_range(1), model.pending[position], index, not_before + $urandom_range(8));
+        if (model.pending[position].present(index / 4, index % 4) && !model.pending[position].queued[index]) begin
+          if (link < 0)
+            queue_beat($urandom_range(1), model.pending[position], index, not_before + $urandom_range(8));
+          else
+            queue_beat(link, model.pending[position], index, not_before);
+        end
   endfunction
 
   // An unsent quarter of a pending load in this partition and bank, or -1
@@ -689,6 +746,8 @@ module vlrb_tb;
     apb_paddr = address;
     apb_pwdata = wdata;
     @(posedge pclk);
+    apb_setup_at = $realtime;
+    apb_ready_at = $realtime;
     #(APB_DRIVE);
     apb_penable = 1;
     waited = 0;
@@ -703,6 +762,7 @@ module vlrb_tb;
       end
       if (ready)
         break;
+      apb_ready_at = $realtime;
       waited++;
       if (waited > 200) begin
         fail($sformatf("APB access to 0x%03h not completed after 200 pclk cycles", address));
@@ -711,6 +771,7 @@ module vlrb_tb;
       #(APB_DRIVE);
     end
     apb_finished = core_edge;
+    apb_done_at = $realtime;
     #(APB_DRIVE);
     apb_psel = 0;
     apb_penable = 0;
@@ -925,6 +986,7 @@ module vlrb_tb;
     int target;
     int head;
     int linear;
+    int last_cached;
 
     traffic = BY_HAND;
     partner[0].window = 1;
@@ -963,12 +1025,15 @@ module vlrb_tb;
       end
     end
 
+    // A partition caches at most 2 x RGS_DEPTH groups ahead of the head, so a store
+    // of D entries under 10 holds groups D to 2D-1 of the 20, and a larger one the last D.
     for (int quarter = 0; quarter < 4; quarter++) begin
       depth[quarter] = 0;
       for (int release_index = 0; release_index < 20; release_index++)
         depth[quarter] += hit[quarter][release_index];
+      last_cached = (2 * depth[quarter] < 20) ? 2 * depth[quarter] : 20;
       for (int release_index = 0; release_index < 20; release_index++)
-        if (hit[quarter][release_index] != (release_index >= 20 - depth[quarter])) begin
+        if (hit[quarter][release_index] != (release_index >= last_cached - depth[quarter] && release_index < last_cached)) begin
           fail($sformatf("partition %0d, pass %0d: release %0d of 20 %s the store, against FIFO order", quarter, pass_number,
                          release_index, hit[quarter][release_index] ? string'("hit") : string'("missed")));
           break;
@@ -1011,56 +1076,102 @@ module vlrb_tb;
   endfunction
 
   // TESTS
+  // The workload runs one window unless +windows, +window_cycles and +start_cycles ask for
+  // more. With +stall_limit the mean fill_stall_pct over the windows is judged against it.
+  int windows = 1;
+  int window_cycles = 1500;
+  int start_cycles = 300;
+  real stall_limit = 0.0;
+
   task automatic run_workload();
     bit [31:0] cycles_before;
     bit [31:0] cycles_after;
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
     longint edge_before;
-    longint edge_after;
     longint beats_before;
-    longint beats_after;
-    longint low;
-    longint high;
     longint started;
     longint finished;
-    longint window;
+    longint low;
+    longint high;
+    longint length;
     longint stalls;
-    real stall_pct;
+    longint cycles_measured;
+    longint edges_measured;
+    longint beats_measured;
+    real percent [$];
+    real mean;
+    real deviation;
+    real error;
     real fills_per_cycle;
 
     clear_counters();
     traffic = REORDERED;
     ready_mode = READY_HIGH;
     auto_length = 256;
-    auto_dispatch = 1;
-    step(300);
+    cycles_measured = 0;
+    edges_measured = 0;
+    beats_measured = 0;
 
-    apb_read(CYCLES, cycles_before);
-    started = apb_started;
-    finished = apb_finished;
-    apb_read(STALLS, stalls_before);
-    edge_before = core_edge;
-    beats_before = model.fills[0] + model.fills[1];
-    step(1500);
-    apb_read(CYCLES, cycles_after);
-    low = apb_started - finished - 2;
-    high = apb_finished - started + 2;
-    apb_read(STALLS, stalls_after);
-    edge_after = core_edge;
-    beats_after = model.fills[0] + model.fills[1];
+    // Each window starts from an empty block, because the stall rate drifts over tens of
+    // thousands of cycles and windows that follow each other are not independent.
+    for (int index = 0; index < windows; index++) begin
+      if (index > 0)
+        drain();
+      auto_dispatch = 1;
+      step(start_cycles);
+
+      apb_read(CYCLES, cycles_before);
+      started = apb_started;
+      finished = apb_finished;
+      apb_read(STALLS, stalls_before);
+      edge_before = core_edge;
+      beats_before = model.fills[0] + model.fills[1];
+      step(window_cycles);
+      apb_read(CYCLES, cycles_after);
+      low = apb_started - finished - 2;
+      high = apb_finished - started + 2;
+      apb_read(STALLS, stalls_after);
+      edges_measured += core_edge - edge_before;
+      beats_measured += model.fills[0] + model.fills[1] - beats_before;
+
+      length = longint'(cycles_after - cycles_before);
+      stalls = longint'(stalls_after - stalls_before);
+      if (length < low || length > high)
+        fail($sformatf("CYCLES advanced by %0d over window %0d, expected %0d to %0d", length, index, low, high));
+      if (stalls > length)
+        fail("STALLS advanced faster than CYCLES");
+      percent.push_back(100.0 * real'(stalls) / real'(length));
+      cycles_measured += length;
+    end
     drain();
 
-    window = longint'(cycles_after - cycles_before);
-    stalls = longint'(stalls_after - stalls_before);
-    if (window < low || window > high)
-      fail($sformatf("CYCLES advanced by %0d over the window, expected %0d to %0d", window, low, high));
-    if (stalls > window)
-      fail("STALLS advanced faster than CYCLES");
-    stall_pct = 100.0 * real'(stalls) / real'(window);
-    fills_per_cycle = real'(beats_after - beats_before) / real'(edge_after - edge_before);
-    $display("FIGURE fill_stall_pct %0.3f", stall_pct);
+    mean = 0.0;
+    foreach (percent[index])
+      mean += percent[index] / real'(windows);
+    deviation = 0.0;
+    if (windows > 1) begin
+      foreach (percent[index])
+        deviation += (percent[index] - mean) ** 2;
+      deviation = $sqrt(deviation / real'(windows - 1));
+    end
+    error = deviation / $sqrt(real'(windows));
+    fills_per_cycle = real'(beats_measured) / real'(edges_measured);
+    $display("FIGURE fill_stall_pct %0.3f", mean);
+    if (windows > 1) begin
+      $display("FIGURE fill_stall_pct_sd %0.3f", deviation);
+      $display("FIGURE fill_stall_pct_se %0.3f", error);
+      $display("FIGURE windows %0d", windows);
+      $display("FIGURE cycles_measured %0d", cycles_measured);
+    end
     $display("FIGURE fills_per_cycle %0.4f", fills_per_cycle);
+    if (stall_limit > 0.0) begin
+      if (mean >= stall_limit)
+        fail($sformatf("mean fill_stall_pct %0.3f over %0d windows of %0d cycles is at or over the limit of %0.1f",
+                       mean, windows, window_cycles, stall_limit));
+      if (fills_per_cycle < 1.9)
+        fail($sformatf("fills_per_cycle %0.4f is under 1.9", fills_per_cycle));
+    end
     check_counters("workload");
     check_errors(0, "workload");
   endtask
@@ -1365,6 +1476,139 @@ module vlrb_tb;
     check_errors(0, "conflicts");
   endtask
 
+  // LATE DUPLICATES
+  // Waits for the release count and returns the edge at which the lanes took the last one
+  task automatic release_edge_of(longint count, output longint seen_at);
+    int waited;
+
+    waited = 0;
+    while (model.releases < count && waited < 200) begin
+      step();
+      waited++;
+    end
+    seen_at = core_edge;
+    if (model.releases < count)
+      fail($sformatf("only %0d of %0d releases seen, head 0x%02h", model.releases, count, model.head_tag()));
+  endtask
+
+  // A second copy of quarter (s, 0, 0) is sampled at edge r + offset, where r is the release
+  // select edge of group (s, 0), the last of slot s. Slot s is then taken again after 31
+  // other loads, and its new group 0 must carry its own data. With behind set the copy
+  // follows another beat for partition 0 on its link. That beat meets the bank read of the
+  // release just before, so the copy waits one cycle in the second buffer entry.
+  task automatic late_duplicate(int offset, int link, bit behind);
+    vlrb_load previous;
+    vlrb_load load;
+    vlrb_load other;
+    vlrb_load again;
+    vlrb_beat copy;
+    vlrb_beat ahead;
+    logic [511:0] data;
+    longint ready_edge;
+    longint select_edge;
+    longint seen_at;
+    int lead;
+    int fillers;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+
+    section = $sformatf("copy of (s, 0, 0) at r%s%0d on link %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, link);
+    if (behind)
+      section = {section, " behind another beat"};
+    traffic = BY_HAND;
+    partner[0].window = 1;
+    partner[1].window = 1;
+    ready_mode = READY_LOW;
+    ready_left = 0;
+
+    // Slot p before s, kept out of the store, so that its release reads a bank of partition 0
+    if (behind) begin
+      apb_write(CONFIG, 0);
+      dispatch(8);
+      previous = model.pending[model.pending.size() - 1];
+      queue_beat(0, previous, 0, core_edge + 2);
+      wait_sent();
+      step(12);
+    end
+    apb_write(CONFIG, WINDOW_RESET);
+    dispatch(16);
+    load = model.pending[model.pending.size() - 1];
+    if (behind) begin
+      dispatch(96);
+      other = model.pending[model.pending.size() - 1];
+    end
+    queue_beat(0, load, 0, core_edge + 2);
+    queue_beat(1, load, 1, core_edge + 2);
+    wait_sent();
+    step(12);
+    if (behind)
+      apb_read(STALLS, stalls_before);
+
+    // lane_ready at edge n alone (n - 1 and n with behind), so that r is n + 2
+    lead = behind ? 2 : 1;
+    ready_edge = core_edge + 8;
+    select_edge = ready_edge + 2;
+    for (int word = 0; word < 16; word++)
+      data[32*word +: 32] = $urandom;
+    if (behind) begin
+      // Quarter 0 of group 2 of slot p + 2 lies in the same bank as group 0 of slot p
+      queue_beat(link, other, 8, select_edge + offset - 1);
+      ahead = partner[link].waiting[partner[link].waiting.size() - 1];
+    end
+    copy = new(load.tag(0), data, select_edge + offset);
+    partner[link].push(copy);
+    while (core_edge < ready_edge - lead)
+      step();
+    ready_mode = READY_HIGH;
+    step(lead);
+    ready_mode = READY_LOW;
+    release_edge_of(model.releases + lead, seen_at);
+    if (seen_at - 4 != select_edge)
+      fail($sformatf("group (s, 0) left release select at edge %0d, expected %0d", seen_at - 4, select_edge));
+    step(14);
+    if (copy.sent_at != select_edge + offset)
+      fail($sformatf("the copy was sampled at edge %0d, expected %0d", copy.sent_at, select_edge + offset));
+    if (behind && ahead.sent_at != select_edge + offset - 1)
+      fail($sformatf("the beat ahead of the copy was sampled at edge %0d, expected %0d", ahead.sent_at, select_edge + offset - 1));
+    check_errors(5'b00100, "a quarter sent again around its group's release");
+    clear_errors(32'h1F);
+    if (behind) begin
+      apb_read(STALLS, stalls_after);
+      if (stalls_after - stalls_before != 1)
+        fail($sformatf("STALLS rose by %0d, expected 1 for the beat ahead of the copy", stalls_after - stalls_before));
+    end
+
+    // 31 loads between the two occupancies of slot s, most of them outside the caching window
+    queue_rest(core_edge + 2);
+    drain();
+    ready_mode = READY_LOW;
+    fillers = (load.slot - model.tail + 32) % 32;
+    for (int count = 0; count < fillers; count++)
+      disp_queue.push_back(1);
+    wait_dispatched(model.loads + fillers);
+    queue_rest(core_edge + 2);
+    wait_sent();
+    drain();
+
+    dispatch(16);
+    again = model.pending[model.pending.size() - 1];
+    if (again.slot != load.slot)
+      fail($sformatf("slot %0d was taken, expected slot %0d again", again.slot, load.slot));
+    queue_beat(link, again, 0, core_edge + 2);
+    queue_beat(link ^ 1, again, 1, core_edge + 2);
+    drain();
+    check_errors(0, "the next occupancy of the slot");
+    section = "";
+  endtask
+
+  task automatic late_duplicates();
+    for (int link = 0; link < 2; link++) begin
+      for (int offset = -4; offset <= 1; offset++)
+        late_duplicate(offset, link, 0);
+      late_duplicate(-2, link, 1);
+    end
+  endtask
+
   task automatic run_illegal();
     vlrb_load load;
 
@@ -1432,6 +1676,10 @@ module vlrb_tb;
     apb_write(CONFIG, WINDOW_RESET);
     check_counters("illegal");
 
+    // Copies of a quarter around its group's release, and the slot's next occupancy
+    late_duplicates();
+    check_counters("late duplicates");
+
     // A core reset clears ERROR_TAG, and the error that it held
     queue_raw(1, {5'd26, 3'd1, 2'd0}, core_edge + 2);
     step(20);
@@ -1484,6 +1732,124 @@ module vlrb_tb;
     step(10);
     check_errors(0, "NO_CREDIT beats up to a core reset");
     check_counters("NO_CREDIT beats up to a core reset");
+  endtask
+
+  // STATUS AROUND RELEASES
+  // Every read must show a state the block can be in: slots in use equal to the tail slot
+  // less the head slot, mod 32, and 0 or 32 when the two are equal.
+  function automatic void check_status_rule(bit [31:0] value, string what);
+    int used;
+    int head_slot;
+    int tail_slot;
+
+    used = value[5:0];
+    head_slot = value[12:8];
+    tail_slot = value[20:16];
+    if (value[31:21] != 0 || value[7:6] != 0 || used > 32)
+      fail($sformatf("%s: STATUS reads 0x%08h, with bits set outside its fields or more than 32 slots in use", what, value));
+    else if (head_slot == tail_slot ? (used != 0 && used != 32) : used != (tail_slot - head_slot + 32) % 32)
+      fail($sformatf("%s: STATUS reads 0x%08h, %0d slots in use with head slot %0d and tail slot %0d", what, value, used,
+                     head_slot, tail_slot));
+  endfunction
+
+  // All 32 slots in use and every head complete, with one more load waiting at the
+  // sequencer. A single lane_ready edge frees the head slot at release select edge r,
+  // while a STATUS read executes some cycles before or after it. The pulse moves one core
+  // cycle a trial across the read, so that one of the reads executes in the cycle after r.
+  task automatic status_at_releases();
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    real decided_at;
+    longint ready_edge;
+    longint select_edge;
+    longint seen_at;
+    longint first_ready;
+    int gap;
+
+    traffic = STREAM;
+    ready_mode = READY_LOW;
+    ready_left = 0;
+    auto_length = 32;
+    auto_dispatch = 1;
+    wait_dispatched(model.loads + 32);
+    wait_sent();
+    step(12);
+    gap = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      if (model.pending.size() != 32 || disp_ready_seen)
+        fail($sformatf("trial %0d starts with %0d slots in use, disp_ready %0d", trial, model.pending.size(), disp_ready_seen));
+      @(posedge pclk);
+      decided_at = $realtime + 3.0 * pclk_period;
+      fork
+        begin
+          apb_access(0, STATUS, 0, value, error, aborted);
+          if (error || aborted)
+            fail($sformatf("STATUS read: pslverr %0d, aborted %0d", error, aborted));
+          check_status_rule(value, $sformatf("read %0d around a release with every slot in use", trial));
+        end
+        begin
+          #(decided_at + period_ns * real'(trial % 16 - 8) - $realtime);
+          step();
+          ready_mode = READY_HIGH;
+          ready_edge = core_edge + 1;
+          step();
+          ready_mode = READY_LOW;
+          select_edge = ready_edge + 2;
+          first_ready = 0;
+          while (first_ready == 0 && core_edge < select_edge + 20) begin
+            step();
+            if (disp_ready_seen)
+              first_ready = core_edge;
+          end
+          if (first_ready == 0)
+            fail($sformatf("disp_ready not high within 20 edges of the release select edge %0d", select_edge));
+          else if (gap == 0)
+            gap = first_ready - select_edge;
+          else if (first_ready - select_edge != gap)
+            fail($sformatf("disp_ready first high %0d edges after release select, %0d in an earlier trial",
+                           first_ready - select_edge, gap));
+          release_edge_of(model.releases + 1, seen_at);
+          if (seen_at - 4 != select_edge)
+            fail($sformatf("the head left release select at edge %0d, expected %0d", seen_at - 4, select_edge));
+        end
+      join
+      wait_sent();
+      step(8);
+    end
+    $display("FIGURE disp_ready_after_free %0d", gap);
+    if (gap != 2)
+      fail($sformatf("disp_ready first high %0d edges after the release select edge that freed the tail slot, expected 2", gap));
+    auto_dispatch = 0;
+    drain();
+  endtask
+
+  // Back-to-back STATUS reads while one-group loads come and go at random
+  task automatic status_in_traffic();
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+
+    traffic = SCATTER;
+    scatter_spread = 8;
+    partner[0].window = 4;
+    partner[1].window = 4;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    ready_hold = 3;
+    auto_length = 32;
+    auto_dispatch = 1;
+    step(200);
+    for (int count = 0; count < 48; count++) begin
+      apb_access(0, STATUS, 0, value, error, aborted, 1);
+      if (error || aborted)
+        fail($sformatf("STATUS read: pslverr %0d, aborted %0d", error, aborted));
+      check_status_rule(value, $sformatf("read %0d in traffic", count));
+    end
+    auto_dispatch = 0;
+    drain();
+    partner[0].window = 1;
+    partner[1].window = 1;
   endtask
 
   task automatic run_apb();
@@ -1575,6 +1941,12 @@ module vlrb_tb;
     drain();
     apb_expect(STATUS, model.status(), "STATUS when idle");
 
+    // STATUS with every slot in use, and in traffic
+    status_at_releases();
+    status_in_traffic();
+    traffic = BY_HAND;
+    apb_expect(STATUS, model.status(), "STATUS when idle again");
+
     // ERROR write-one-to-clear
     dispatch(50);
     queue_raw(0, {5'd30, 3'd0, 2'd0}, core_edge + 2);
@@ -1602,7 +1974,9 @@ module vlrb_tb;
       wait_sent();
       step(12);
     end
-    queue_rest(core_edge + 2);
+
+    // The rest on one link, since beats from both could meet in a bank and stall once more
+    queue_rest(core_edge + 2, 0);
     wait_sent();
     step(20);
     drain();
@@ -1782,6 +2156,160 @@ module vlrb_tb;
     check_counters("groups cached before a core reset");
   endtask
 
+  // APB ACCESSES AGAINST CORE RESETS
+  // Outcomes of one access against an rst_n pulse, by where the pulse fell
+  localparam int DONE_BEFORE = 0;   // completed before rst_n fell
+  localparam int READY_AT_FALL = 1; // apb_pready already high when rst_n fell
+  localparam int UNDER_WAY = 2;     // setup edge before the fall, apb_pready still low
+  localparam int SETUP_LOW = 3;     // setup edge while rst_n was low
+  localparam int SETUP_FIRST = 4;   // setup edge is the first pclk edge after the rise
+  localparam int SETUP_SECOND = 5;  // the second
+  localparam int SETUP_LATER = 6;   // the third or later
+  int reset_outcomes [7][2];        // by case, refused or not
+
+  // The access has its setup edge at the fourth pclk edge from now and goes to CONFIG if it
+  // writes, to ID if it reads. rst_n falls offset ns from that edge and stays low for width
+  // ns. After a write CONFIG is read back once the core is up again, and must hold its reset
+  // value, or the written one after a normal completion from p2 on.
+  task automatic apb_against_reset(bit write, bit [31:0] wdata, real offset, real width);
+    bit [31:0] rdata;
+    bit [31:0] config_value;
+    bit error;
+    bit aborted;
+    bit read_error;
+    real setup_at;
+    real fall_at;
+    real rise_at;
+    real first_after;
+    int setup_rank;
+    int outcome;
+    bit [31:0] expected;
+    string what;
+
+    @(posedge pclk);
+    setup_at = $realtime + 4.0 * pclk_period;
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        apb_access(write, write ? CONFIG : ID, wdata, rdata, error, aborted);
+      end
+      begin
+        fall_at = clear_of_edges(setup_at + offset);
+        #(fall_at - $realtime);
+        rst_n = 0;
+        rise_at = clear_of_edges(fall_at + width);
+        #(rise_at - $realtime);
+        rst_n = 1;
+        @(posedge pclk);
+        first_after = $realtime;
+      end
+    join
+
+    what = $sformatf("%s with rst_n low from %0.3f ns to %0.3f ns about its setup edge", write ? string'("write") : string'("read"),
+                     fall_at - setup_at, rise_at - setup_at);
+    if (apb_setup_at < setup_at - 0.001 || apb_setup_at > setup_at + 0.001) begin
+      fail($sformatf("%s: setup edge at %0.3f ns, planned at %0.3f ns", what, apb_setup_at, setup_at));
+      return;
+    end
+    if (apb_done_at < fall_at)
+      outcome = DONE_BEFORE;
+    else if (apb_setup_at < fall_at)
+      outcome = apb_ready_at < fall_at ? READY_AT_FALL : UNDER_WAY;
+    else if (apb_setup_at < rise_at)
+      outcome = SETUP_LOW;
+    else begin
+      setup_rank = 1 + int'((apb_setup_at - first_after) / pclk_period);
+      outcome = setup_rank == 1 ? SETUP_FIRST : setup_rank == 2 ? SETUP_SECOND : SETUP_LATER;
+    end
+    reset_outcomes[outcome][error]++;
+
+    if (aborted)
+      fail($sformatf("%s: the access was abandoned", what));
+    else if (error && rdata != 0)
+      fail($sformatf("%s: completed with pslverr and data 0x%08h", what, rdata));
+    else if (!error && !write && rdata != ID_VALUE)
+      fail($sformatf("%s: completed normally with data 0x%08h", what, rdata));
+    else if (error && outcome inside {DONE_BEFORE, SETUP_LATER})
+      fail($sformatf("%s: completed with pslverr", what));
+    else if (!error && outcome inside {UNDER_WAY, SETUP_LOW, SETUP_FIRST})
+      fail($sformatf("%s: completed normally %0.3f ns after the fall", what, apb_done_at - fall_at));
+
+    // A write's effect, once the core is up again
+    if (write) begin
+      repeat (2) @(posedge pclk);
+      apb_access(0, CONFIG, 0, config_value, read_error, aborted);
+      expected = (!error && outcome inside {SETUP_SECOND, SETUP_LATER}) ? wdata : WINDOW_RESET;
+      if (read_error || aborted)
+        fail($sformatf("%s: CONFIG read back with pslverr %0d, aborted %0d", what, read_error, aborted));
+      else if (config_value != expected)
+        fail($sformatf("%s: completed with pslverr %0d, then CONFIG reads %0d, expected %0d", what, error, config_value,
+                       expected));
+    end
+  endtask
+
+  // Falls from 16 ns before the setup edge to 26 ns after it, for pulses from under half a
+  // core period to 30 periods, by reads and writes in turn
+  task automatic apb_reset_sweep(real step_ns, real widths [$]);
+    int trial;
+
+    trial = 0;
+    foreach (widths[index])
+      for (real offset = -16.0; offset < 26.0; offset += step_ns) begin
+        apb_against_reset(trial % 2, 13 + trial % 19, offset, widths[index]);
+        trial++;
+      end
+  endtask
+
+  function automatic void reset_outcome_summary(string clocks);
+    string names [7] = '{"done before the fall", "apb_pready high at the fall", "under way", "setup while low",
+                         "setup at p1", "setup at p2", "setup at p3 or later"};
+
+    $display("APB RESET TRIALS %s", clocks);
+    foreach (names[outcome])
+      $display("  %-28s %4d normal %4d refused", names[outcome], reset_outcomes[outcome][0], reset_outcomes[outcome][1]);
+    foreach (names[outcome])
+      if (reset_outcomes[outcome][0] + reset_outcomes[outcome][1] == 0)
+        fail($sformatf("no access met a core reset as \"%s\" with %s", names[outcome], clocks));
+    reset_outcomes = '{default: '{0, 0}};
+  endfunction
+
+  task automatic apb_reset_trials();
+    real widths [$];
+
+    drain();
+    traffic = BY_HAND;
+    section = "APB access against rst_n";
+    reset_outcomes = '{default: '{0, 0}};
+
+    // The cases first found, then the sweep
+    apb_against_reset(1, 15, -2.96, 0.736);
+    apb_against_reset(0, 0, -0.1, 0.83);
+    apb_against_reset(0, 0, -0.4, 0.83);
+    apb_against_reset(0, 0, -0.7, 0.83);
+    apb_against_reset(1, 13, 1.6, 0.87);
+    for (real rise = 0.053; rise < 2.31; rise += 0.25)
+      apb_against_reset(1, 14, -(pclk_period + rise + 10.0 * period_ns), 10.0 * period_ns);
+    widths = '{0.3, 0.83, 2.1, 10.0 * period_ns, 30.0 * period_ns};
+    apb_reset_sweep(0.8, widths);
+    reset_outcome_summary($sformatf("clk %0.3f ns, pclk %0.3f ns", period_ns, pclk_period));
+
+    // The same at 714 ps against a pclk of 4.998 ns
+    period_ns = 0.714;
+    drive_ns = period_ns * 0.25;
+    pclk_period = 4.998;
+    step(4);
+    apb_against_reset(0, 0, 10.1, 40.0);
+    widths = '{0.4, 1.3, 10.0 * period_ns};
+    apb_reset_sweep(1.3, widths);
+    reset_outcome_summary($sformatf("clk %0.3f ns, pclk %0.3f ns", period_ns, pclk_period));
+    period_ns = period_default;
+    drive_ns = period_ns * 0.25;
+    pclk_period = 5.0;
+    step(4);
+    section = "";
+    wait_credits();
+  endtask
+
   task automatic run_apb_reset();
     bit [31:0] value;
     bit [31:0] previous;
@@ -1818,7 +2346,7 @@ module vlrb_tb;
       apb_access(1, CONFIG, written, value, error, aborted);
     join_none
     wait (apb_penable);
-    #(PCLK_PERIOD - APB_DRIVE - 0.1);
+    #(pclk_period - APB_DRIVE - 0.1);
     presetn = 0;
     wait (!apb_busy);
     if (!aborted)
@@ -1875,6 +2403,9 @@ module vlrb_tb;
     step(160);
     apb_expect(ID, ID_VALUE, "ID after the core reset");
 
+    // Single accesses against rst_n pulses at many phases and lengths
+    apb_reset_trials();
+
     step(200);
     drain();
     check_errors(0, "apb_reset");
@@ -1923,6 +2454,104 @@ module vlrb_tb;
     check_errors(0, "mixed");
   endtask
 
+  // PROBE, NOT A RUN OF THE BENCH
+  // A copy of quarter (s, 0, 0) sampled on link 0 at the release select edge r of slot s,
+  // behind a backlog in link 0's skid queue. All 32 slots are in use, so slot s is the
+  // tail and is taken again at once, and the new occupancy's quarter comes on link 1 while
+  // the copy still waits. The figures say which data the new occupancy's release carries.
+  task automatic run_duplicate_backlog();
+    vlrb_load load;
+    vlrb_load again;
+    vlrb_load candidate;
+    vlrb_beat copy;
+    vlrb_beat fresh;
+    logic [511:0] data;
+    int group;
+    int sent;
+    longint first_edge;
+    longint ready_edge;
+    longint select_edge;
+    longint seen_at;
+    longint drained_at;
+    bit [31:0] error_bits;
+    string verdict;
+
+    traffic = BY_HAND;
+    ready_mode = READY_LOW;
+    disp_queue.push_back(16);
+    for (int count = 0; count < 31; count++)
+      disp_queue.push_back(256);
+    wait_dispatched(32);
+    disp_queue.push_back(16);
+    load = model.pending[0];
+    queue_beat(0, load, 0, core_edge + 2);
+    queue_beat(1, load, 1, core_edge + 2);
+    wait_sent();
+    step(12);
+
+    // 40 beats on link 0 and 20 on link 1, all for bank 0 of partition 1, so that each fill
+    // port drains half a beat a cycle and link 0's queue backs up. The copy comes last.
+    first_edge = core_edge + 4;
+    sent = 0;
+    for (int position = 1; position < 32 && sent < 60; position++)
+      for (int high = 0; high < 2 && sent < 60; high++) begin
+        candidate = model.pending[position];
+        group = (candidate.slot & 3) + 4 * high;
+        queue_beat(sent < 40 ? 0 : 1, candidate, 4 * group + 1, first_edge);
+        sent++;
+      end
+    for (int word = 0; word < 16; word++)
+      data[32*word +: 32] = $urandom;
+    copy = new(load.tag(0), data, first_edge);
+    partner[0].push(copy);
+
+    ready_edge = first_edge + 38;
+    select_edge = ready_edge + 2;
+    while (core_edge < ready_edge - 1)
+      step();
+    ready_mode = READY_HIGH;
+    step();
+    ready_mode = READY_LOW;
+    wait_dispatched(33);
+    again = model.pending[model.pending.size() - 1];
+    if (again.slot != load.slot)
+      fail($sformatf("slot %0d was taken, expected slot %0d again", again.slot, load.slot));
+    again.duplicated[0] = 1;
+    queue_beat(1, again, 0, core_edge + 2);
+    fresh = partner[1].waiting[partner[1].waiting.size() - 1];
+    queue_beat(1, again, 1, core_edge + 2);
+    release_edge_of(1, seen_at);
+    if (seen_at - 4 != select_edge)
+      fail($sformatf("slot %0d left release select at edge %0d, expected %0d", load.slot, seen_at - 4, select_edge));
+
+    // Link 0 holds all its credits again once the copy has left its queue
+    drained_at = 0;
+    for (int waited = 0; waited < 400 && drained_at == 0; waited++) begin
+      step();
+      if (partner[0].credits == 128)
+        drained_at = core_edge;
+    end
+    $display("FIGURE backlog_copy_edge %0d", copy.sent_at - select_edge);
+    $display("FIGURE backlog_new_quarter_edge %0d", fresh.sent_at - select_edge);
+    $display("FIGURE backlog_last_credit_edge %0d", drained_at - select_edge);
+    if (copy.sent_at > select_edge + 1 || fresh.sent_at == 0 || drained_at == 0 || fresh.sent_at + 4 >= drained_at - 4)
+      fail("the copy did not wait in link 0's queue until after the new quarter was written");
+
+    queue_rest(core_edge + 2);
+    drain(8000);
+    if (again.released[0] === again.data[0])
+      verdict = "own";
+    else if (again.released[0] === data)
+      verdict = "copy";
+    else if (again.released[0] === (again.data[0] | data))
+      verdict = "or";
+    else
+      verdict = "other";
+    $display("FIGURE backlog_release %s", verdict);
+    apb_read(ERROR, error_bits);
+    $display("FIGURE backlog_error 0x%02h", error_bits);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1935,8 +2564,13 @@ module vlrb_tb;
       ready_history[index] = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.676;
+    period_default = period_ns;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    void'($value$plusargs("windows=%d", windows));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
+    void'($value$plusargs("start_cycles=%d", start_cycles));
+    void'($value$plusargs("stall_limit=%f", stall_limit));
     drive_ns = period_ns * 0.25;
     clocks_on = 1;
 
@@ -1952,6 +2586,7 @@ module vlrb_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "mixed": run_mixed();
+      "duplicate_backlog": run_duplicate_backlog();
       default: fail({"unknown test ", test});
     endcase
 
