@@ -131,8 +131,10 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 two-flop synchronizers in their own domains: one for the core, one for the
-APB logic, and one at each port group (dispatch, each link's credit output,
-each lane bus and the APB port). While ``rst_n`` is low the memory
+APB logic, one that brings ``rst_n`` to the APB logic, and one at each port
+group (dispatch, each link's credit output, each lane bus and the APB
+port). An APB access that meets a core reset completes with
+``apb_pslverr`` and has no effect. While ``rst_n`` is low the memory
 side must drop every response it requested before, and the link partners
 must clear their credit counts. The first credit pulse comes no earlier
 than 16 cycles after ``rst_n`` rises, and the 128 initial credits follow at

@@ -76,7 +76,9 @@ A dispatch happens at an edge where ``disp_valid`` and ``disp_ready`` are
 both high. It allocates slot ``disp_slot`` with length ``disp_len``. Slots
 are taken in order 0 to 31 and around again, and ``disp_slot`` is valid
 while ``disp_ready`` is high. ``disp_ready`` is registered and falls when the
-tail slot is in use. The sequencer may drop ``disp_valid`` at any time, since
+tail slot is in use. When all 32 slots are in use and release select edge r
+frees the head slot, ``disp_ready`` is first high at edge r+2. The sequencer
+may drop ``disp_valid`` at any time, since
 the block keeps no record of an offer that was not taken. A length of 0 or
 above 256 allocates the slot with length 256 and sets ERROR.BAD_LENGTH.
 
@@ -173,7 +175,8 @@ Address     Name         Access  Reset       Fields
 0x000       ID           RO      0x564C5242  [31:0] identifier
 0x004       CONFIG       RW      0x0000000C  [4:0] RGS_WINDOW, RGS caching
                                              window in groups, 0 disables
-                                             caching
+                                             caching, applied up to 2 x
+                                             RGS_DEPTH
 0x008       STATUS       RO                  [5:0] slots in use (0 to 32),
                                              [12:8] head slot, [15:13] head
                                              group, [20:16] tail slot
@@ -237,8 +240,9 @@ A slot is freed at the release select edge r of its last group. A beat for
 that slot sampled up to edge r+1 is still taken and is reported as
 DUPLICATE, and one sampled from r+2 on is UNALLOCATED. If the slot is
 dispatched again at once, a stray copy of a quarter sampled between r-2 and
-r+1 is taken as data of the new occupancy without an error, which the
-no-duplicate rule of the link excludes.
+r+1 can still wait in a skid queue when the new occupancy's beats arrive.
+It is then taken as data of the new occupancy, with or without a
+DUPLICATE, which the no-duplicate rule of the link excludes.
 
 Partition
 ---------
@@ -295,9 +299,11 @@ Partition timing
   Each port writes its beats in the order taken.
 * ``rel_*`` are sampled at every edge. A release sampled at edge p is in the
   lane output register from edge p+2, for hit and miss alike.
-* ``rel_head`` and ``cfg_rgs_window`` are registered at every edge. The
-  registered copies decide, as a beat enters its fill buffer, whether it is
-  cached in the RGS, so the window lags ``rel_head`` by one or two cycles. The bank and row of a group follow the hash in the VLRB
+* ``rel_head`` and ``cfg_rgs_window`` are registered at every edge. A beat
+  is cached in the RGS only if its group is inside the window of these
+  registered copies both as it enters its fill buffer and in its first
+  cycle at the buffer head, so the window lags ``rel_head`` by one or two
+  cycles. The bank and row of a group follow the hash in the VLRB
   specification, section Data organisation.
 * ``rst_n`` is registered once at the south edge. ``fillK_ready``,
   ``doneK_valid`` and ``lane_valid`` are registered and reset synchronously
@@ -375,14 +381,27 @@ asserted at once.
 |                                  | partner holds no credit, so any beat is  |
 |                                  | NO_CREDIT.                               |
 +----------------------------------+------------------------------------------+
-| APB access during a core reset,  | Completes with ``apb_pslverr`` high,     |
-| or one that meets it             | reads zero, no effect. A request from    |
-|                                  | before the reset is never executed.      |
+| APB access during a core reset,  | An access meets the reset when ``rst_n`` |
+| or one that meets it             | is low at its setup edge, or falls after |
+|                                  | that edge while ``apb_pready`` is low.   |
+|                                  | It completes with ``apb_pslverr`` high,  |
+|                                  | reads zero and has no effect. An access  |
+|                                  | whose ``apb_pready`` is already high     |
+|                                  | when ``rst_n`` falls completes normally. |
+|                                  | A request from before the reset is never |
+|                                  | executed.                                |
 +----------------------------------+------------------------------------------+
-| APB access in the first cycle    | Completes either with ``apb_pslverr``    |
-| after ``rst_n`` rises            | and no effect, or normally, depending on |
-|                                  | whether the release has crossed to the   |
-|                                  | APB side.                                |
+| APB access just after ``rst_n``  | An access whose setup edge is the first  |
+| rises                            | ``pclk`` edge after the rise completes   |
+|                                  | with ``apb_pslverr`` and no effect. One  |
+|                                  | whose setup edge is the second completes |
+|                                  | either so or normally, depending on      |
+|                                  | whether the core side, which takes 4     |
+|                                  | core edges to take requests again, has   |
+|                                  | crossed to the APB side. From the third  |
+|                                  | edge on, accesses complete normally.     |
+|                                  | This holds for a ``pclk`` period of at   |
+|                                  | least 4 core periods.                    |
 +----------------------------------+------------------------------------------+
 | ``presetn`` during an access     | The access is abandoned and              |
 |                                  | ``apb_pready`` stays low. A write may or |

@@ -179,16 +179,27 @@ count).
 
 * Window. A fill is cached iff ((tag - head) mod 256) < ``cfg_rgs_window``,
   where head and window are the partition's registered copies of
-  ``rel_head`` and ``cfg_rgs_window``. The decision is taken when the beat
-  enters its fill buffer entry, so it uses a head that lags the top's by
-  one or two cycles. The lag only moves which fills are cached, never the
-  data released. A window of 0 disables caching. The window comes from the
-  CONFIG register (reset value 12).
+  ``rel_head`` and ``cfg_rgs_window``. The test is made when the beat
+  enters its fill buffer entry and again in its first cycle at the buffer
+  head, and a fill is cached only if it passes both. The head lags the
+  top's by one or two cycles, which only moves which fills are cached,
+  never the data released. A window of 0 disables caching. The window comes
+  from the CONFIG register (reset value 12).
+* The partition limits its registered window to 2 x ``RGS_DEPTH`` groups,
+  so that at depth 2 a window above 4 acts as 4. A wider window fills a
+  small store faster than the releases reach its entries, and the releases
+  that miss then take the banks from the fills. The verification notes
+  give the stall at depth 2 with the limit. From depth 16 the limit lies
+  above every window that CONFIG can hold.
 * A cached fill is copied into the RGS in its first cycle at the head of its
   fill buffer, exactly once, whether or not it wins its bank in that cycle.
   The copy may therefore come before the bank write. This is safe because
   the release of that group waits for the fill report, which follows the
   bank write.
+* A duplicate can reach the head of its buffer after its group was
+  released. The second test drops its copy, because the registered head has
+  passed the group by the cycle in which the release compares. A copy made
+  one cycle earlier is written before that compare and is cleared by it.
 * Replacement is FIFO by a write pointer. Two fills in one cycle take two
   consecutive entries, port 0 first.
 * A release compares its tag with all valid entries and reads the data in the
@@ -198,8 +209,10 @@ count).
   registers the data. A fill written into that entry at the same edge wins.
   Reset clears all valid bits.
 
-Because each quarter is filled and released once per allocation, no tag
-survives into the slot's next use and no two valid entries carry one tag.
+Because each quarter is filled and released once per allocation, and a
+late duplicate is not cached, no tag survives into the slot's next use. Two
+valid entries carry one tag only when a duplicate was cached before its
+group's release, whose data is then undefined.
 
 Release
 ~~~~~~~
@@ -324,9 +337,16 @@ A core reset alone does the following:
 * Beats that arrive during the reset are ignored. The link partners clear
   their credit counts on the same ``rst_n``.
 * An APB access during the reset, or one that meets it, completes with
-  ``apb_pslverr`` and reads zero. After the reset the core side takes no
-  request until it has seen the request low, and a request from before the
-  reset is therefore not executed.
+  ``apb_pslverr`` and reads zero. The APB side takes ``rst_n`` through a
+  ``pclk`` reset synchronizer of its own, so it sees the reset at once. It
+  refuses every access that starts or is under way while that copy is low,
+  and every access that starts before the core side has armed again. A
+  copy of the core's state alone would cross too late, and a short reset
+  could then end an access with an error that the core had executed.
+* After the reset the core side takes no request until it has seen the
+  request low, and a request from before the reset is therefore not
+  executed. An access executed just before the core's reset is undone by
+  that reset.
 * Sixteen cycles after the synchronized release, each link starts returning
   its 128 credits.
 

@@ -3,6 +3,7 @@ module apb_regs (
   // APB
   input  logic            pclk,
   input  logic            presetn,  // synchronized
+  input  logic            core_rst_n,  // core reset, synchronized to pclk
   input  logic            apb_psel,
   input  logic            apb_penable,
   input  logic            apb_pwrite,
@@ -64,6 +65,7 @@ module apb_regs (
   logic                      armed_apb;
   logic                      request_core;
   logic                      start;
+  logic                      refuse;
   logic                      execute;
   logic                      write;
   logic [31:0]               answer_data;
@@ -85,9 +87,12 @@ module apb_regs (
 
   // APB SIDE
   // An access starts only once the previous acknowledge has fallen. It ends with an
-  // error without reaching the core if the core is not armed, which is the case from
-  // a core reset until the core has seen the request low.
+  // error, without reaching the core or before its answer is taken, while the core
+  // reset is asserted, and while the core is not armed, which is the case from a core
+  // reset until the core has seen the request low. The reset wins over an answer that
+  // crosses at the same edge, since the reset undoes what the core executed.
   assign start = apb_psel & apb_penable & ~apb_ready & ~request & ~ack_apb;
+  assign refuse = ~core_rst_n | ~armed_apb;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -96,7 +101,8 @@ module apb_regs (
       apb_pslverr <= 1'b0;
     end else begin
       apb_ready <= 1'b0;
-      if (start & ~armed_apb) begin
+      if ((start | request) & refuse) begin
+        request <= 1'b0;
         apb_ready <= 1'b1;
         apb_pslverr <= 1'b1;
       end else if (start) begin
@@ -105,10 +111,6 @@ module apb_regs (
         request <= 1'b0;
         apb_ready <= 1'b1;
         apb_pslverr <= answer_error;
-      end else if (request & ~armed_apb) begin
-        request <= 1'b0;
-        apb_ready <= 1'b1;
-        apb_pslverr <= 1'b1;
       end
     end
   end
@@ -119,10 +121,10 @@ module apb_regs (
       request_write <= apb_pwrite;
       request_data <= apb_pwdata[4:0];
     end
-    if (request & ack_apb)
-      apb_prdata <= answer_data;
-    else if ((start & ~armed_apb) | (request & ~armed_apb))
+    if ((start | request) & refuse)
       apb_prdata <= 32'd0;
+    else if (request & ack_apb)
+      apb_prdata <= answer_data;
   end
 
   // HANDSHAKE SYNCHRONIZERS

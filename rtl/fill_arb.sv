@@ -1,5 +1,7 @@
 // Fill port buffers and arbitration of the four banks between fills and the release read.
-module fill_arb (
+module fill_arb #(
+  parameter int WINDOW_LIMIT = 31       // largest caching window applied
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
@@ -42,6 +44,7 @@ module fill_arb (
   logic [1:0][5:0]        head_row;
   logic [1:0][511:0]      head_data;
   logic [1:0]             head_near;
+  logic [1:0]             head_ahead;           // head tag still inside the window
   logic [1:0]             head_new;             // first cycle at the head
   logic [1:0][3:0]        wants;
   logic [1:0]             blocked;
@@ -50,9 +53,12 @@ module fill_arb (
   logic                   port1_first;          // port 1 wins the next two-port conflict
 
   // RELEASE HEAD AND WINDOW
+  // The window is held to WINDOW_LIMIT groups. With a wider window a small store is
+  // overwritten before the releases reach its entries, and the missed releases then take
+  // the banks from the fills.
   always_ff @(posedge clk) begin
     head_pointer <= rel_head;
-    window <= cfg_rgs_window;
+    window <= (int'(cfg_rgs_window) > WINDOW_LIMIT) ? 5'(WINDOW_LIMIT) : cfg_rgs_window;
   end
 
   // PORT BUFFERS
@@ -154,6 +160,7 @@ module fill_arb (
     assign head_bank[port] = head_bank_q;
     assign head_row[port] = head_tag_q[7:2];
     assign head_near[port] = head_near_q;
+    assign head_ahead[port] = 8'(head_tag_q - head_pointer) < {3'b000, window};
     assign head_data[port] = head_data_q;
   end
 
@@ -180,8 +187,10 @@ module fill_arb (
 
   // RGS WRITE
   // A beat is copied into the RGS in its first cycle at the head, whether or not it wins
-  // its bank. Its release only comes after its done report, so the copy is never late.
-  assign cache_valid = head_new & head_near;
+  // its bank. A duplicate can reach the head after its group's release lookup, so the
+  // window is checked again against this cycle's head, and a copy behind it is dropped.
+  // Any copy still made is written before that lookup and cleared by it.
+  assign cache_valid = head_new & head_near & head_ahead;
   assign cache_tag = head_tag;
   assign cache_data = head_data;
 

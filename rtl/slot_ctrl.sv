@@ -28,12 +28,13 @@ module slot_ctrl (
   output logic [4:0]       table_free_slot,
 
   // STATUS
-  output logic [5:0]       slots_in_use,
+  output logic [5:0]       status_in_use,      // less a slot freed at this edge
   output logic             err_bad_length
 );
 
   logic       reset_n;
   logic       accept;
+  logic [5:0] slots_in_use;
   logic [5:0] in_use_kept;
   logic [5:0] in_use_added;
   logic [8:0] alloc_len;
@@ -50,6 +51,7 @@ module slot_ctrl (
   assign accept = disp_valid & tail_free;
   assign in_use_kept = slots_in_use - {5'd0, slot_release};
   assign in_use_added = in_use_kept + 6'd1;
+  assign status_in_use = in_use_kept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -76,7 +76,9 @@ module vlrb_part #(
   end
 
   // FILL PORTS AND ARBITRATION
-  fill_arb u_fill_arb (
+  fill_arb #(
+    .WINDOW_LIMIT (2 * RGS_DEPTH)
+  ) u_fill_arb (
     .clk            (clk),
     .rst_n          (reset_n),
     .test_mode      (test_mode),

@@ -59,6 +59,7 @@ module vlrb_top (
 
   logic                   core_rst_n;
   logic                   apb_rst_n;
+  logic                   apb_core_rst_n;
   logic                   disp_port_rst_n;
   logic [1:0]             credit_port_rst_n;
   logic [3:0]             lane_port_rst_n;
@@ -86,7 +87,7 @@ module vlrb_top (
   logic                   alloc_valid;
   logic [4:0]             alloc_slot;
   logic [4:0]             alloc_last_quarter;
-  logic [5:0]             slots_in_use;
+  logic [5:0]             status_in_use;
   logic                   err_bad_length;
   logic                   slot_release;
   logic [4:0]             release_slot;
@@ -124,6 +125,16 @@ module vlrb_top (
     .arst_n    (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
+  );
+
+  // The APB side refuses every access while the core reset is asserted. It takes the
+  // core reset from rst_n through a pclk synchronizer, because the core's own state
+  // crosses too late to stop an access that a short reset meets.
+  vlrb_reset_sync u_apb_core_reset (
+    .clk       (pclk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_core_rst_n)
   );
 
   always_ff @(posedge clk) begin
@@ -248,7 +259,7 @@ module vlrb_top (
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
     .alloc_last_quarter (alloc_last_quarter),
-    .slots_in_use       (slots_in_use),
+    .status_in_use      (status_in_use),
     .err_bad_length     (err_bad_length)
   );
 
@@ -281,6 +292,7 @@ module vlrb_top (
   apb_regs u_apb_regs (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
+    .core_rst_n      (apb_core_rst_n),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -301,7 +313,7 @@ module vlrb_top (
     .released        (released),
     .stat_stall      (stat_stall),
     .stat_rgs_hit    (stat_rgs_hit),
-    .slots_in_use    (slots_in_use),
+    .slots_in_use    (status_in_use),
     .head            (rel_head),
     .tail_slot       (disp_slot),
     .cfg_rgs_window  (cfg_rgs_window)
