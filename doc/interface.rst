@@ -90,7 +90,8 @@ ready. The partner may send a beat only while it holds a credit, and each
 link may deliver one beat a cycle.
 
 * A credit is returned at each edge where ``rspK_credit`` is high, at most
-  one a cycle.
+  one a cycle. A beat sampled at the edge of a credit pulse may use that
+  credit.
 * The partner clears its count while ``rst_n`` is low, adds one for each
   credit pulse, and subtracts one for each beat it sends.
 * After ``rst_n`` rises, the first credit pulse comes no earlier than 16
@@ -128,8 +129,9 @@ group.
 * Lane positions past L in a partial quarter carry whatever the link
   delivered.
 * Between transfers ``laneQ_last`` is low, and ``laneQ_tag`` and
-  ``laneQ_data`` keep the values of bus Q's last transfer. After a core
-  reset ``laneQ_tag`` is zero and ``laneQ_data`` is undefined until the bus's
+  ``laneQ_data`` keep the values of bus Q's last transfer. While ``rst_n`` is
+  low only ``laneQ_valid`` is defined. After a core reset ``laneQ_last`` is
+  low, ``laneQ_tag`` is zero and ``laneQ_data`` is undefined until the bus's
   first transfer.
 * Lane-ready rule: a transfer at edge t happens only if ``lane_ready`` was
   high at edge t-6. The delay is exactly 6 for every release. The block
@@ -376,10 +378,12 @@ asserted at once.
 +----------------------------------+------------------------------------------+
 | beats while ``rst_n`` is low     | Ignored and not counted.                 |
 +----------------------------------+------------------------------------------+
-| first cycles after ``rst_n``     | ``disp_ready`` stays low until the       |
-| rises                            | synchronized release has passed. The     |
-|                                  | partner holds no credit, so any beat is  |
-|                                  | NO_CREDIT.                               |
+| first cycles after ``rst_n``     | With ``rst_n`` high from edge 1, a beat  |
+| rises                            | sampled at edges 1 to 3 is ignored and   |
+|                                  | not counted, and from edge 4 until the   |
+|                                  | first credit pulse any beat is           |
+|                                  | NO_CREDIT. ``disp_ready`` is first high  |
+|                                  | at edge 5.                               |
 +----------------------------------+------------------------------------------+
 | APB access during a core reset,  | An access meets the reset when ``rst_n`` |
 | or one that meets it             | is low at its setup edge, or falls after |

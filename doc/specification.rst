@@ -660,8 +660,8 @@ fill port inputs    521 ps  135 ps   crossbar registers about 20 um below the
 release inputs      356 ps  300 ps   50 ps clock to output and 250 ps of wire
                                      from the middle of the strip (``rel_*``,
                                      ``rel_head``, ``cfg_rgs_window``)
-``rst_n``                   80 ps    early enough to close the ready and valid
-                                     outputs within their 135 ps
+``rst_n``           356 ps  300 ps   from a register in the strip, like the
+                                     release inputs, into one register
 ``scan_in``                 135 ps   one buffer from the top's south pins
 all outputs         135 ps  541 ps   registered, 20% of the period (see B0
                                      stepping for the lane outputs)
