@@ -50,7 +50,8 @@ global_route -start_incremental
 # test_mode is constant in the functional mode, so the repair is told to mend
 # its slew to the clock gates too.
 repair_design_with_case_ports
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set route_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
+repair_timing -setup_margin $route_margin -hold_margin $hold_margin
 
 # Hold repair leaves some outputs whose path is only a flop and its port buffer
 # (RSZ-0064). Each that still lies within the hold margin gets a buffer ahead of

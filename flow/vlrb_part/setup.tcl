@@ -45,3 +45,7 @@ set budgets_on_wires {route}
 # of the band's vertical wiring, so it keeps all its tracks, and the other layers
 # lose a tenth.
 set route_adjustments {M2 0.10 M3 0.0 M4-M6 0.10}
+# The repair on extracted wires keeps a few ps in hand, because the nets that it
+# changes are routed again and the hold buffers go in after it. With no margin it
+# stopped 0.1 ps short on an SRAM write data pin and ended 0.6 ps short.
+set route_setup_margin 3
