@@ -90,11 +90,12 @@ Run             Time      Checks of its own
 ``credits``     2.2 us    credit exhaustion, idle credit count, backlogs
                           draining while single beats follow, a partner that
                           keeps 40 credits across a reset
-``conflicts``   2.0 us    alternating conflict priority (9 or 10 edges), one
+``conflicts``   6.6 us    alternating conflict priority (9 or 10 edges), one
                           stall per isolated conflict, no RGS hit from
                           sustained conflicts with caching off, link 1 lagging
                           by one to three cycles at six windows, slot reuse
-                          after 31 short loads
+                          after 31 short loads, the window of a group in the
+                          second buffer entry while the head moves
 ``illegal``     7.8 us    every error bit, ERROR_TAG after a DUPLICATE or
                           BAD_LENGTH, on both links at one edge, across a clear
                           and across core resets, beats before the first
@@ -115,9 +116,10 @@ Run             Time      Checks of its own
                           ``apb_pready`` is high, accesses during and across a
                           core reset, 380 single accesses against ``rst_n``
                           pulses, partly at a core period of 714 ps
-``mixed``       11.7 us   RGS hits per partition, window edges, fills far
+``mixed``       14.9 us   RGS hits per partition, window edges, fills far
                           outside the window, FIFO replacement order with one
-                          and with two fills a cycle
+                          and with two fills a cycle, the window of a group
+                          at the buffer head while the head moves
 ==============  ========  =====================================================
 
 Some of the cases need a word of explanation.
@@ -160,6 +162,63 @@ Some of the cases need a word of explanation.
   COUNT_CLEAR, so that CYCLES carries into its upper half and must still
   match the cycles counted between the accesses. The run's watchdog is
   44.5 us longer for this.
+
+The window on a moving head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill is cached only if its group passes the window test both as the beat
+enters its fill buffer entry and in its first cycle at the buffer head (VLRB
+specification, section Recent-group store). The two tests differ only for
+a group at the window's edge while the head moves. Before the cases below,
+two fault copies that break the entry test alone passed every run: bit 3 of
+the caching distance stuck at 0, and the window bit of the second buffer
+entry of ``u_part2`` stuck at 1.
+
+Each case dispatches three slots of 256 elements with caching off and the
+lanes held, so that the head H is group 0 of the first slot. H is filled,
+and H + 1 as well where two releases follow. CONFIG then takes the window W,
+and group H + d is sampled at edge m on both links, each for its own
+partition. ``lane_ready`` is high at one or two edges, so that release
+select moves the head at known edges. From the pipeline table of the
+specification, the entry test at m + 3 sees the head that release select
+left at m + 1, and the test at the buffer head sees the head left one edge
+before the group's first cycle there. The testbench predicts from this
+whether each partition caches the group. After a drain with caching off,
+RGS_HITSq must have risen by one where the group was cached and stayed put
+everywhere else. The testbench also checks the sampling edges and the
+release select edges that the prediction rests on.
+
+=============  ==  ==  ==============  ========================  ======
+Run            W   d   Head moves at   Group waits in            Cached
+=============  ==  ==  ==============  ========================  ======
+``mixed``      4   4   m + 1           head entry                yes
+``mixed``      4   4   m + 2           head entry                no
+``mixed``      12  12  m + 2           head entry                no
+``conflicts``  4   4   m + 1, m + 2    second entry, one cycle   yes
+``conflicts``  12  13  m + 1, m + 2    second entry, one cycle   no
+=============  ==  ==  ==============  ========================  ======
+
+In the ``conflicts`` cases a beat for the bank of H goes one edge ahead of
+the group on the same link. It meets the bank read of H's release in its
+first cycle at the buffer head, so the group waits one cycle in the second
+entry, and STALLS must rise by exactly one. The ``mixed`` cases run on two
+pairs of partitions, and the ``conflicts`` cases on every partition from
+each link, so that both fill ports of every partition are tried.
+
+A hit is predicted only with a window of 4, because the partition limits
+its window to 2 x ``RGS_DEPTH`` and the testbench cannot read the depth.
+With a window of 12 the group fails the entry test at every depth. A
+partition that caches it anyway hits on the group's release, which only
+RGS_HITSq shows, since the store holds the right data.
+
+We ran ``tests/cases/bench_faults.py`` on the current RTL and testbench, and
+it ended with FAULTS CAUGHT. The distance fault failed ``mixed`` (RGS_HITS0
+to RGS_HITS3 rose by one in the window 12 cases) and ``conflicts``. The
+second entry fault failed ``conflicts`` in both cases of a window of 12
+that use ``u_part2``, once from each link. Both faults also failed their
+runs with the simulator seeds 2 and 31 (``+verilator+seed+N``), and the
+RTL itself passed ``conflicts`` and ``mixed`` with seeds 2 to 10, and at
+depth 2 with seeds 3 to 6.
 
 Late duplicates
 ~~~~~~~~~~~~~~~
@@ -390,12 +449,16 @@ standard error of the mean             0.103        0.123
 The RTL of commit ``f9a3026`` gives a mean of 15.653 at depth 2 with the
 same measurement (standard error 0.105), which fails its limit.
 
-All ten runs took 6.16 s together in the sign-off's bench check of the top
+All ten runs took 3.79 s together in the sign-off's bench check of the top
 (``--only design,bench``), against the 40 s that the sign-off allows. The
-longest are ``apb`` (2.67 s, most of it the carry stretch), ``apb_reset``
-(1.59 s, most of it the accesses against core resets) and ``mixed``
-(0.68 s). We did not repeat the partition's bench check, which runs the
-same ten runs.
+longest are ``apb`` (1.61 s, most of it the carry stretch), ``apb_reset``
+(0.86 s, most of it the accesses against core resets) and ``mixed``
+(0.47 s). The moving-head cases add 7.8 us of simulated time to
+``conflicts`` and ``mixed``, about 0.25 s at the check's 32 us a second.
+The same check gave 6.16 s before they were added. Run back to back with
+the simulator's own builds, the ten runs took 7.26 s without the cases and
+5.72 s with them, so the wall time varies more than the cases cost. We did
+not repeat the partition's bench check, which runs the same ten runs.
 
 Depth regression
 ----------------
@@ -408,7 +471,7 @@ a limit of 15% at depth 2 and 5% at depth 16, and passes only if both
 measurements and all 20 runs pass. ``DEPTH_ROOT`` moves the copies out of
 ``build/sim``.
 
-``make sim-depth`` on the current RTL took 4 min 14 s, and both
+``make sim-depth`` on the current RTL took 3 min 45 s, and both
 measurements and all 20 runs passed. The FIFO order test of the ``mixed``
 run follows the window limit of the VLRB specification, section
 Recent-group store. A store of D entries under 10 is expected to hit on
@@ -471,8 +534,9 @@ Faults in copies of the RTL
 own, edits the copy, runs all ten runs on it with ``make sim-all`` and fails
 unless the run named for the fault fails. A fault of one instance goes into
 a renamed copy of its module that only that instance uses. ``rtl/`` itself
-is never edited. We ran ``tests/cases/bench_faults.py --out build/bench/faults``, which
-ended with FAULTS CAUGHT:
+is never edited. On the current testbench and RTL we ran
+``tests/cases/bench_faults.py --out build/bench_faults_yours``, which ended
+with FAULTS CAUGHT:
 
 =======================================================  ========================
 Fault                                                    Runs that failed
@@ -480,13 +544,13 @@ Fault                                                    Runs that failed
 APB request address bit 7 stuck at 0                     ``apb``
 lane tag loaded while the read stage is idle             all ten
 ERROR_TAG hold flag stuck at 1                           ``illegal``
-bit 3 of the caching distance stuck at 0                 ``mixed``
+bit 3 of the caching distance stuck at 0                 ``conflicts``, ``mixed``
 RGS write pointer bit 2 inverted                         ``mixed``
 RGS entry 14 loaded from port 1 on a port 0 fill         ``credits``,
-                                                         ``conflicts``, ``apb``,
+                                                         ``conflicts``,
+                                                         ``illegal``, ``apb``,
                                                          ``mixed``
-port 1 head valid kept through a core reset              ``core_reset``,
-                                                         ``apb_reset``
+port 1 head valid kept through a core reset              ``core_reset``
 RGS entry 4 valid kept through a reset (``u_part0``)     ``core_reset``
 two cached fills moving the RGS pointer by one           ``mixed``
 second buffer entry always in the window (``u_part2``)   ``conflicts``
@@ -500,7 +564,7 @@ The first seven answer survivors of an earlier draw, and the next four
 answer the CI draw. The last three check the new cases for NO_CREDIT
 across a reset, ``apb_pready`` at a ``presetn`` and the counter carry. The
 script also runs the faults of the next two sections and prints their
-outcome without judging it. It took 3 min 5 s. A copy of the script whose
+outcome without judging it. It took 2 min 17 s. A copy of the script whose
 entry for the RGS entry 4 fault named ``workload`` as the run that must fail
 ended with "FAULTS MISSED: rgs_entry4_valid_kept" and exit 1. CI does not
 run the script yet.
@@ -597,6 +661,9 @@ Weaknesses
 * The testbench cannot know ``RGS_DEPTH``. The FIFO test accepts any depth
   from 2 to 16 that is the same in all partitions, so a store that keeps
   fewer entries than its parameter says would pass it.
+* The moving-head cases with a window of 12 catch a broken entry test only
+  at depths of 6 and more. Below that the partition's window limit keeps
+  the group out at the buffer head as well.
 * The stall figure rests on the testbench's own return order (see the table
   above) and on the simulator's random stream.
 * ``fills_per_cycle`` reads 2.0000 in every run at both depths. The skid

@@ -1047,6 +1047,117 @@ module vlrb_tb;
     drain();
   endtask
 
+  // MOVING HEAD
+  // Group H + distance is sampled at edge m on both links, each for its own partition, and
+  // the head H moves at release select edge m + 2 + shift. With behind, H and H + 1 are
+  // released at m + 1 and m + 2, and a beat for the bank of H's release goes one edge ahead
+  // on the same link, so that it meets that bank read and the group waits one cycle in the
+  // second buffer entry. A window above 4 can act as 4 at depth 2, so a hit is predicted
+  // only with a window of at most 4.
+  task automatic moving_head(int window, int distance, int shift, bit behind, int quarters [2]);
+    vlrb_load loads [3];
+    vlrb_beat beats [2];
+    vlrb_beat blockers [2];
+    bit [31:0] start_count [4];
+    bit [31:0] end_count [4];
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    bit [3:0] cached;
+    longint sample_edge;
+    longint select_edge;
+    longint seen_at;
+    int lead;
+    int entry_moves;
+    int head_moves;
+    int group;
+
+    lead = behind ? 2 : 1;
+    section = $sformatf("window %0d, group H+%0d at m for partitions %0d and %0d, head moved at m+%0d", window, distance,
+                        quarters[0], quarters[1], 2 + shift);
+    if (behind)
+      section = {section, " behind another beat"};
+    traffic = BY_HAND;
+    partner[0].window = 1;
+    partner[1].window = 1;
+    ready_mode = READY_LOW;
+    ready_left = 0;
+
+    // H is group 0 of the first of three slots, filled with caching off
+    apb_write(CONFIG, 0);
+    for (int count = 0; count < 3; count++) begin
+      dispatch(256);
+      loads[count] = model.pending[model.pending.size() - 1];
+    end
+    if (model.pending[0] != loads[0] || model.head_tag() != {loads[0].slot[4:0], 3'd0})
+      fail($sformatf("head 0x%02h, expected group 0 of slot %0d", model.head_tag(), loads[0].slot));
+    for (int index = 0; index < 4 * lead; index++)
+      queue_beat(index % 2, loads[0], index, core_edge + 2);
+    wait_sent();
+    step(12);
+    apb_write(CONFIG, window);
+    read_hits(start_count);
+    apb_read(STALLS, stalls_before);
+
+    // Beats at m - 1 and m, and lane_ready at m + shift, with behind also at the edge before.
+    // The beat ahead carries group H + 16 + group, whose bank is that of H.
+    sample_edge = core_edge + 8;
+    select_edge = sample_edge + 2 + shift;
+    group = (loads[0].slot ^ loads[2].slot) & 3;
+    for (int link = 0; link < 2; link++) begin
+      if (behind) begin
+        queue_beat(link, loads[2], 4 * group + quarters[link], sample_edge - 1);
+        blockers[link] = partner[link].waiting[partner[link].waiting.size() - 1];
+      end
+      queue_beat(link, loads[distance / 8], 4 * (distance % 8) + quarters[link], sample_edge);
+      beats[link] = partner[link].waiting[partner[link].waiting.size() - 1];
+    end
+    while (core_edge < select_edge - 2 - lead)
+      step();
+    ready_mode = READY_HIGH;
+    step(lead);
+    ready_mode = READY_LOW;
+    release_edge_of(model.releases + lead, seen_at);
+    if (seen_at - 4 != select_edge)
+      fail($sformatf("the head left release select at edge %0d, expected %0d", seen_at - 4, select_edge));
+    step(14);
+    for (int link = 0; link < 2; link++) begin
+      if (beats[link].sent_at != sample_edge)
+        fail($sformatf("group H+%0d was sampled on link %0d at edge %0d, expected %0d", distance, link,
+                       beats[link].sent_at, sample_edge));
+      if (behind && blockers[link].sent_at != sample_edge - 1)
+        fail($sformatf("the beat ahead on link %0d was sampled at edge %0d, expected %0d", link,
+                       blockers[link].sent_at, sample_edge - 1));
+    end
+    if (behind) begin
+      apb_read(STALLS, stalls_after);
+      if (stalls_after - stalls_before != 1)
+        fail($sformatf("STALLS rose by %0d, expected 1 for the beats ahead", stalls_after - stalls_before));
+    end
+
+    // The entry test at m + 3 sees the head that release select left at m + 1. The test at
+    // the buffer head sees the one left an edge before the first cycle there.
+    entry_moves = 0;
+    head_moves = 0;
+    for (longint edge_index = select_edge - lead + 1; edge_index <= select_edge; edge_index++) begin
+      entry_moves += edge_index <= sample_edge + 1;
+      head_moves += edge_index <= sample_edge + (behind ? 3 : 2);
+    end
+    cached = 0;
+    for (int link = 0; link < 2; link++)
+      cached[quarters[link]] = distance - entry_moves < window && distance - head_moves < window;
+
+    apb_write(CONFIG, 0);
+    queue_rest(core_edge + 2);
+    drain();
+    read_hits(end_count);
+    for (int quarter = 0; quarter < 4; quarter++)
+      if (end_count[quarter] - start_count[quarter] != cached[quarter])
+        fail($sformatf("RGS_HITS%0d rose by %0d, expected %0d", quarter, end_count[quarter] - start_count[quarter],
+                       cached[quarter]));
+    apb_write(CONFIG, WINDOW_RESET);
+    section = "";
+  endtask
+
   task automatic check_hits(string what);
     for (int quarter = 0; quarter < 4; quarter++)
       apb_expect(RGS_HITS + 12'(4 * quarter), hits[quarter], $sformatf("%s, RGS_HITS%0d", what, quarter));
@@ -1472,6 +1583,12 @@ module vlrb_tb;
         queue_rest(core_edge + 2);
       end
       drain();
+    end
+
+    // Window tests while the head moves, through the second buffer entry of each port
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      moving_head(4, 4, 0, 1, '{quarter, quarter ^ 1});
+      moving_head(12, 13, 0, 1, '{quarter, quarter ^ 1});
     end
     check_errors(0, "conflicts");
   endtask
@@ -2451,6 +2568,13 @@ module vlrb_tb;
     fifo_order(0);
     fifo_order(1);
     fifo_order(2);
+
+    // Window tests while the head moves, through the head entry
+    for (int pair = 0; pair < 2; pair++) begin
+      moving_head(4, 4, -1, 0, '{2 * pair, 2 * pair + 1});
+      moving_head(4, 4, 0, 0, '{2 * pair + 1, 2 * pair});
+      moving_head(12, 12, 0, 0, '{2 * pair, 2 * pair + 1});
+    end
     check_errors(0, "mixed");
   endtask
 
