@@ -631,13 +631,14 @@ Count                              Part      Top        All
 =================================  ========  =========  =======
 planned cells                      60,000    70,000     310,000
 planned flops                      11,000    9,000      53,000
-synthesized cells, depth 16        32,311    31,301     160,545
-synthesized flops, depth 16        11,543    9,732      55,904
-placed cells, taps and macros out  39,045    46,495     202,675
+synthesized cells, depth 16        32,610    31,545     161,985
+synthesized flops, depth 16        11,543    9,734      55,906
+placed cells, taps and macros out  39,691    44,350     203,114
 =================================  ========  =========  =======
 
 The partition figures are for one copy, and the top's are its logic
-without the partitions. The datapath needs about half the planned cells.
+without the partitions. The synthesized and placed counts are those of the
+build in the run record "Repairs after release 1.0". The datapath needs about half the planned cells.
 ``RGS_DEPTH`` can only grow the partition up to 16, which comes nearest the
 planned size, so 16 is the default and the planned size is corrected to the
 measured one. At depth 2 the partition synthesized to about 12,000 cells.
