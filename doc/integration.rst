@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``vlrb_top`` is a hard macro of 684.99 x 310.23 um (212,504 um2) in ASAP7,
+``vlrb_top`` is a hard macro of 685.53 x 310.23 um (212,671 um2) in ASAP7,
 with four copies of the hardened partition ``vlrb_part`` in a row along its
 north edge and the link, crossbar and control logic in a strip along its
 south edge. It runs ``clk`` at 676 ps (1.48 GHz) and ``pclk`` at 5 ns. The
@@ -21,23 +21,24 @@ Outline and pins
 
 Every signal pin stands on the die edge, on M4 on the west edge and on M5
 on the north and south edges. Positions are in um from the southwest
-corner. From the final DEF of run P6 (A0):
+corner. From the final DEF of the repair build (A0, record "Repairs after
+release 1.0"):
 
 ================================  ====  =====  ============================
 Pins                              Side  Layer  Span
 ================================  ====  =====  ============================
 ``clk``                           S     M5     x = 3.8
 ``rst_n``                         S     M5     x = 8.7
-``rsp0_*``, ``rsp1_*``            S     M5     x = 183.8 to 487.7, link 0
+``rsp0_*``, ``rsp1_*``            S     M5     x = 183.9 to 488.1, link 0
                                                 under ``u_part1``, link 1
                                                 under ``u_part2``
-``scan_en``, ``test_mode``        S     M5     x = 340.9 and 344.1
-``scan_in``, ``scan_out``         S     M5     x = 13.1 to 672.3, each chain's
+``scan_en``, ``test_mode``        S     M5     x = 341.1 and 344.4
+``scan_in``, ``scan_out``         S     M5     x = 13.1 to 672.8, each chain's
                                                 pair by the logic it serves
-``apb_*``, ``pclk``, ``presetn``  W     M4     y = 6.2 to 51.1
+``apb_*``, ``pclk``, ``presetn``  W     M4     y = 6.3 to 51.0
 ``disp_*``, ``lane_ready``        W     M4     y = 56.6 to 95.4
 ``laneQ_*``                       N     M5     above ``u_partQ``, x = 14.1
-                                                to 671.1
+                                                to 671.4
 ``lane3_*`` in B0                 E     M4     y = 103.8 to 309.0
 ================================  ====  =====  ============================
 
@@ -60,16 +61,16 @@ Clock
 ``clk`` enters at the southwest corner. A buffered trunk on M4 to M7 runs
 east along the strip to the middle of the die and branches to the two
 pairs of partitions. From the clock check across both levels (final SPEF,
-the partitions' own netlists and parasitics), on A0's run P6 and B0's run
-I:
+the partitions' own netlists and parasitics), on A0 and B0 of the repair
+build:
 
 =========  ============================  ====================  ========
 Corner     Insertion (latest register)   Skew over all flops   Mean
 =========  ============================  ====================  ========
-SS, A0     553.1 ps                      45.6 ps               531.5 ps
-FF, A0     381.1 ps                      34.7 ps               362.1 ps
-SS, B0     553.3 ps                      45.6 ps               531.7 ps
-FF, B0     381.2 ps                      34.7 ps               362.3 ps
+SS, A0     572.7 ps                      56.3 ps               543.3 ps
+FF, A0     398.0 ps                      48.9 ps               370.2 ps
+SS, B0     572.7 ps                      56.3 ps               543.3 ps
+FF, B0     398.0 ps                      48.0 ps               370.2 ps
 =========  ============================  ====================  ========
 
 B0 has A0's clock tree cell for cell, so the figures differ only through
@@ -77,10 +78,10 @@ the wires that the ECO rerouted.
 
 Port budgets count from the mean clock arrival at the block's registers,
 as the constraints set them with ``at_mean_arrival``. When the chip times
-paths to and from these ports, it should take that mean (531.5 ps at SS
-and 362.1 ps at FF on A0's P6) as the block's clock latency. The
-registers on port paths must lie within 5% of the period of the mean
-(33.8 ps). In the top's sign-off on P6 they lie within 15.4 ps.
+paths to and from these ports, it should take that mean (543.3 ps at SS
+and 370.2 ps at FF on A0 of the repair build) as the block's clock
+latency. The registers on port paths must lie within 5% of the period of
+the mean (33.8 ps). In the top's sign-off on P6 they lie within 15.4 ps.
 ``pclk`` has a tree of its own from its west pin.
 
 Port budgets

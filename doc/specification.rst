@@ -465,14 +465,15 @@ buffers. The top logic fills a south strip.
 * Partition: the SRAM columns set the height, 4 x 46.8 um plus three gaps
   of 0.096 um between the stacked macros and the margins, 195.75 um on the
   row grid. The width follows from 62% utilization of the synthesized cells
-  and the SRAMs (6,517 um2 and 12,449 um2), 156.28 um.
-* Width: 12 + 4 x 156.28 + 3 x 12 + 12 = 685.0 um.
+  and the SRAMs (6,603 um2 and 12,449 um2 in the build of the repaired RTL),
+  156.38 um.
+* Width: 12 + 4 x 156.38 + 3 x 12 + 12 = 685.5 um.
 * South strip: 102.6 um, set by the wires that run along it (see South strip).
 * Height: 102.6 + 195.75 + 12 (north channel) = 310.2 um.
 
 The plan drew 175 x 195 um partitions for 60,000 cells each, on a die of
 760 x 304 um (2.5:1). The partitions came out smaller, and with channels of
-at most 12 um the die is 685.0 x 310.2 um, 2.21:1. A 2.5:1 die of this
+at most 12 um the die is 685.5 x 310.2 um, 2.21:1. A 2.5:1 die of this
 width would leave a strip of about 67 um, too low for the broadcasts beside
 the skid macro rows, so we keep the strip and accept the ratio.
 

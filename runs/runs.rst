@@ -57,4 +57,9 @@ top    B0 sign-off, run I  +1.3       0         +5.2 (FF)   n/a       0        6
 part   release 1.0         +14.0      0         +5.1 (FF)   n/a       0        67.3%  30,591 die         release_1_0
 top    release 1.0         +32.1      0         +5.2 (FF)   n/a       0        67.5%  212,504 die        release_1_0
 top    B0, release 1.0     +1.3       0         +5.2 (FF)   n/a       0        67.5%  212,504 die        release_1_0
+part   route, repair       +0.8       0         +4.1 (FF)   3         0        67.1%  30,612 die         repairs_after_1_0
+part   sign-off, repair    +9.5       0         +5.6 (FF)   n/a       0        67.1%  30,612 die         repairs_after_1_0
+top    placement, repair   +17.9      0         not run     n/a       not run  66.9%  212,671 die        repairs_after_1_0
+top    final, repair       +21.9      0         +15.2 (FF)  0         0        67.7%  212,671 die        repairs_after_1_0
+top    B0 ECO, repair      +0.1       0         +10.5 (FF)  n/a       0        67.6%  212,671 die        repairs_after_1_0
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================

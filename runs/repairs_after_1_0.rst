@@ -1,0 +1,141 @@
+Repairs after release 1.0
+=========================
+
+Four defects in the RTL, one in a flat timing check and two wrong comments in
+the partition's constraints were repaired together, and both levels and B0
+were laid out again from the repaired RTL. The RTL repairs are in commit
+``8f874dc``, and the testbench checks that fail without them in ``c10f93d``.
+
+Causes and repairs
+------------------
+
+* A duplicate quarter that reached the head of its fill buffer after its
+  group's release compare was copied into the RGS at r+2, because the copy
+  decision used the head of the cycle in which the beat entered the buffer.
+  It survived into the slot's next occupancy, whose release ORed it into
+  its own data. The copy now also needs the tag inside the window against
+  the head of the copy cycle.
+* The APB side saw a core reset only through its copy of the core's armed
+  bit. A short reset let the core execute an access that the APB side then
+  failed, and an answer from before a reset could still complete normally.
+  The APB side now takes ``rst_n`` through a ``pclk`` reset synchronizer of
+  its own and refuses every access that starts or is under way while it is
+  low.
+* STATUS subtracted a freed slot one edge after the head moved, so a read in
+  the cycle after a release select could show 32 slots in use with the head
+  one past the tail. It now reads the count less the slot freed at that
+  edge.
+* At ``RGS_DEPTH`` 2 a window of 12 filled the two RGS entries faster than
+  the releases reached them, and 99.7% of the releases that missed had been
+  cached and replaced. The partition now holds its window to
+  2 x ``RGS_DEPTH``.
+* Flat timing printed the count of unconstrained endpoints without judging
+  it. It now fails on any endpoint that ``flow/flat_unconstrained.txt`` does
+  not name, and a fault case with no output delays on lane bus 2 must fail.
+* The partition's ``rst_n`` feeds one register, and in shift it carries scan
+  data from the top's ``part_rst_n`` flop, so its case analysis in shift was
+  dropped and its comments corrected.
+
+Two flow changes came out of the first build of the repaired RTL. Global
+placement left the OR of the four partitions' stall outputs in the north
+channel, and the final top missed by 48.0 ps on the STALLS counter. The top's
+placement now moves such status cells under the partitions. The partition
+ended 0.6 ps short after its repair on extracted wires stopped 0.1 ps short,
+and that repair now keeps 3 ps in hand.
+
+Build
+-----
+
+All stages ran from the RTL on the build folder at ``THREADS=8``. Figures are
+the flow's own, from ``build/*/reports``.
+
+=============================  ==============  ====================
+Figure                         Release 1.0     This build
+=============================  ==============  ====================
+partition, routed setup (SS)   +1.6 ps         +0.8 ps
+partition, routed hold (FF)    +2.9 ps         +4.1 ps
+top, placed setup (ideal)      -30.1 ps        +17.9 ps
+top, final setup (SS)          +38.2 ps        +21.9 ps
+top, final hold (FF)           +5.9 ps         +15.2 ps
+B0, final setup (SS)           n/a             +0.1 ps
+B0, final hold (FF)            n/a             +10.5 ps
+B0 changes                     2,037 (2.77%)   3,747 (4.73%)
+B0 change limit                3,671           3,958
+=============================  ==============  ====================
+
+A0's final top holds 79,169 instances, against 73,420 in release 1.0, and
+the B0 stage takes out 2,114 of them, most of them hold buffers on the port
+paths that B0's budgets no longer need.
+
+============  ============================
+GDS           sha256, first 8 digits
+============  ============================
+vlrb_part     ``b107ed7d``
+vlrb_top      ``8b202f4b``
+vlrb_top_b0   ``279ebac5``
+============  ============================
+
+Own checks
+----------
+
+``make -k own-checks`` and ``make -k own-checks-b0`` on this build, beside
+the partition's sign-off:
+
+===============================  ===============================  ===============================
+Check                            A0                               B0
+===============================  ===============================  ===============================
+four-state reset                 XCHECK PASS                      same RTL
+testbench faults                 14 of 14 judged caught, see      same RTL
+                                 below
+scan shift                       part 32 and top 160 chains pass  160 chains pass
+flat timing, setup and hold      +3.6 ps, +6.1 ps                 +0.7 ps, +6.1 ps
+unconstrained endpoints          29, all named                    29, all named
+clock across levels, SS          572.7 ps, skew 56.3 ps           572.7 ps, skew 56.3 ps
+clock across levels, FF          398.0 ps, skew 48.9 ps           398.0 ps, skew 48.0 ps
+equivalence with the RTL         both levels EQUIVALENT           EQUIVALENT
+floorplan and scan targets       part and top, all passed         as A0
+B0 pin-move trial                2,809 changes (3.55%), lane 3    n/a
+                                 -70.8 ps, links -82.5 ps
+===============================  ===============================  ===============================
+
+Every fault case failed its check, as it must: ``late_fill`` and the new
+``untimed_lane`` (522 unnamed unconstrained endpoints) in flat timing,
+``late_clock`` in the clock check, and the floorplan, scan and B0 change
+count cases.
+
+On the testbench of commit ``c10f93d`` the fault script missed two faults
+that break the window test at buffer entry, ``distance_bit3_stuck`` and
+``second_entry_always_near``, because the second window test hides them
+except for a beat that fails the first test and passes the second. Commit
+``49204fe`` adds cases with a head that moves between the two tests, and the
+script then ended with FAULTS CAUGHT, 14 of 14 judged faults caught (run
+of the script in the verification notes, section Faults in copies of the
+RTL).
+
+Sign-off
+--------
+
+The partition's whole sign-off ran on the build's digests with ``-j 6``,
+beside the B0 stage and the own checks, from 22:02 to 23:26 UTC::
+
+    SIGNOFF PASS vlrb_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+==========================  ==============  ====================
+Figure (sign-off)           Release 1.0     This build
+==========================  ==============  ====================
+setup, SS                   +14.0 ps        +9.5 ps
+hold, FF                    +5.1 ps         +5.6 ps
+port registers, SS          24.3 ps         24.3 ps
+static drop, VDD and VSS    1.06%, 1.15%    0.94%, 1.05%
+power                       63.8 mW         64.0 mW
+die area                    30,591 um2      30,612 um2
+mutants, all and control    not recorded    27 of 30, 19 of 20
+==========================  ==============  ====================
+
+Its mutant check left three survivors: a stuck read enable in the SRAM
+model, bit 3 of the caching distance stuck at 0 in port 0 (the same kind as
+the bench fault above), and the reset term of a fill buffer clock gate. The
+check ran on the testbench as it stood during the run, which the commits
+up to ``49204fe`` changed, so it is not known whether the moving-head cases
+catch the second. The whole sign-off of the top and of B0 was not run in
+this record.
