@@ -795,16 +795,21 @@ Run             Cases
 ``credits``     credit exhaustion with a partner that keeps its credits, skid
                 bank collisions and swapped pairs, the bypass hazard
 ``conflicts``   bank conflicts, RGS stress, slot reuse after 31 short loads,
-                link 1 two cycles behind link 0
-``illegal``     every error case, ERROR and ERROR_TAG
-``apb``         every register, RW1C, unmapped addresses, counters
+                link 1 two cycles behind link 0, the window on a moving head
+                through the second buffer entry
+``illegal``     every error case, ERROR and ERROR_TAG, a duplicate around its
+                group's release and the slot's next occupancy
+``apb``         every register, RW1C, unmapped addresses, counters, STATUS
+                with every slot in use
 ``core_reset``  ``rst_n`` alone in mid-traffic, just before an edge during a
                 handshake, stale responses held back, a partner that leaves
                 reset late, an access in the first cycle after release
 ``apb_reset``   ``presetn`` alone in mid-traffic, an access during a core
                 reset, ``presetn`` during an access, an access in the first
-                cycle after release
-``mixed``       mixed lengths, RGS hits per partition
+                cycle after release, accesses against ``rst_n`` pulses at
+                many phases
+``mixed``       mixed lengths, RGS hits per partition, the window on a
+                moving head
 ==============  ==============================================================
 
 The RGS_DEPTH 2 and 16 regression runs the same testbench on a copy of the
