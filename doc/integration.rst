@@ -81,7 +81,8 @@ as the constraints set them with ``at_mean_arrival``. When the chip times
 paths to and from these ports, it should take that mean (543.3 ps at SS
 and 370.2 ps at FF on A0 of the repair build) as the block's clock
 latency. The registers on port paths must lie within 5% of the period of
-the mean (33.8 ps). In the top's sign-off on P6 they lie within 15.4 ps.
+the mean (33.8 ps). In the top's sign-off of the repair build they lie within
+19.4 ps.
 ``pclk`` has a tree of its own from its west pin.
 
 Port budgets
@@ -118,14 +119,14 @@ chip's M8 straps of each net must therefore cross the tag SRAM rows
 leaves of the 3% there is about 13.6 mV on each rail (18.9 mV less the
 5.3 mV at the worst tag SRAM in the top's sign-off on P6).
 
-The top's own static drop at the workload's power is 0.96% on VDD and 0.92%
-on VSS (6.0 and 5.8 mV, limit 1.5%) in its sign-off run on P6, at a
-partition's supply pins. The partition's own is 1.15% (7.3 mV, limit
-1.5%), and adds to the top's inside a partition: up to 2.1% in all. The
+The top's own static drop at the workload's power is 1.05% on VDD and 1.07%
+on VSS (6.6 and 6.7 mV, limit 1.5%) in its sign-off run of the repair
+build. The partition's own is 1.05% (6.6 mV, limit 1.5%), and adds to the
+top's inside a partition: up to 2.1% in all. The
 chip's grid down to M7 may take the rest of the 3% of the supply for each
 rail, about 0.9%.
-The block draws 374.5 mW at the slow corner at the workload's activity,
-its four partitions 63.8 mW each (the same run).
+The block draws 374.8 mW at the slow corner at the workload's activity,
+its four partitions 64.0 mW each (the same run).
 
 Resets
 ------

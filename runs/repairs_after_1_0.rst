@@ -132,10 +132,32 @@ die area                    30,591 um2      30,612 um2
 mutants, all and control    not recorded    27 of 30, 19 of 20
 ==========================  ==============  ====================
 
-Its mutant check left three survivors: a stuck read enable in the SRAM
-model, bit 3 of the caching distance stuck at 0 in port 0 (the same kind as
-the bench fault above), and the reset term of a fill buffer clock gate. The
-check ran on the testbench as it stood during the run, which the commits
-up to ``49204fe`` changed, so it is not known whether the moving-head cases
-catch the second. The whole sign-off of the top and of B0 was not run in
-this record.
+Its mutant check left four survivors: a stuck read enable in the SRAM
+model, bit 4 of the distance in the second window test stuck at 0, bit 3 of
+the caching distance stuck at 0 in port 0 (the same kind as the bench fault
+above), and the reset term of a fill buffer clock gate. The second shows
+only if the release head moves backwards, which the partition's free input
+allows and the block never does. The check ran on the testbench as it stood
+during the run, which the commits up to ``49204fe`` changed, so it is not
+known whether the moving-head cases catch the third.
+
+The top's whole sign-off ran next with ``-j 12``, from 23:23 to 02:25 UTC
+(3 h 2 min), its first 3 minutes beside the end of the partition's::
+
+    SIGNOFF PASS vlrb_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+==========================  ==============  ====================
+Figure (sign-off)           Release 1.0     This build
+==========================  ==============  ====================
+setup, SS                   +32.1 ps        +19.0 ps
+hold, FF                    +5.2 ps         +14.8 ps
+port registers, SS          15.4 ps         19.4 ps
+static drop, VDD and VSS    0.96%, 0.92%    1.05%, 1.07%
+power                       374.5 mW        374.8 mW
+die area                    212,504 um2     212,671 um2
+mutants, all and control    not recorded    30 of 30, 16 of 20
+==========================  ==============  ====================
+
+The worst setup path runs from ``u_part3/stat_stall`` to the STALLS
+counter, the path that the status gathering placement mends. B0's whole
+sign-off was not run on this build.

@@ -62,4 +62,5 @@ part   sign-off, repair    +9.5       0         +5.6 (FF)   n/a       0        6
 top    placement, repair   +17.9      0         not run     n/a       not run  66.9%  212,671 die        repairs_after_1_0
 top    final, repair       +21.9      0         +15.2 (FF)  0         0        67.7%  212,671 die        repairs_after_1_0
 top    B0 ECO, repair      +0.1       0         +10.5 (FF)  n/a       0        67.6%  212,671 die        repairs_after_1_0
+top    sign-off, repair    +19.0      0         +14.8 (FF)  n/a       0        67.7%  212,671 die        repairs_after_1_0
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================
