@@ -502,30 +502,38 @@ missing verdict line. Both pass on the current RTL.
 Mutants and coverage
 --------------------
 
-We ran the sign-off's bench, coverage and mutant checks on the present
-testbench at both levels, one level at a time with two threads::
+The figures below come from the whole sign-off runs of the repair build
+(run record "Repairs after release 1.0"). The partition's run used the
+testbench before the moving-head cases, so its mutant check was run again on
+the present testbench, alone and on four threads::
 
-   signoff run signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/bench/signoff_top
-   signoff run signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants -j 2 --out build/bench/signoff_part
+   signoff run signoff/vlrb_part.toml --only mutants -j 4 --out build/signoff_mutants_part
 
-Every check that ran passed, and each run ended SIGNOFF PARTIAL because
-``--only`` left the others out.
+That run ended SIGNOFF PARTIAL, because ``--only`` left the other checks
+out, and its mutant check passed.
 
 =========  =================  =================  ===============  ===============
 Level      Lines              Branches           Mutants, all     Mutants,
                                                                   control
 =========  =================  =================  ===============  ===============
-top        100% (480 of 480)  100% (189 of 189)  30 of 30 caught  16 of 20 caught
-partition  100% (105 of 105)  100% (33 of 33)    29 of 30 caught  19 of 20 caught
+top        100% (477 of 477)  99.5% (189 of      30 of 30 caught  16 of 20 caught
+                              190)
+partition  100% (105 of 105)  97.1% (34 of 35)   28 of 30 caught  19 of 20 caught
+                                                 (27 before the
+                                                 moving-head
+                                                 cases)
 bar        90%                90%                26 of 30         14 of 20
 =========  =================  =================  ===============  ===============
 
-The runs took 37 minutes at the top and 34 at the partition, while other
-jobs ran on the machine. The draw is the one that CI made before (see
-below), since neither the RTL nor the seed has changed. An earlier pair of
-the same runs, before the ``illegal`` run sent NO_CREDIT beats on link 0
-alone, gave the same coverage and left top mutant 26 as a survivor (29 of
-30 caught at the top).
+The branch that no run takes, at both levels, is the clamp of the window to
+``WINDOW_LIMIT`` in ``fill_arb``. At the default depth of 16 the limit is
+32 groups, and the 5-bit window field of CONFIG can't exceed it, so the
+branch can't be taken there. At depth 2 the limit is 4, below the reset
+value of 12, so the depth regression's runs clamp the window from reset.
+Coverage was not measured at that depth. Partition mutant 21, bit 3 of the caching
+distance in fill port 0 stuck at 0, survived the sign-off run and is caught
+by the moving-head cases. The survivors of both draws are listed under
+"Survivors that no port shows".
 
 Faults in copies of the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,6 +622,13 @@ The design is not changed to remove them.
 * Top mutant 109, the skid queue's SRAM enable while idle. An extra read
   changes the macro's output in a cycle after which nothing takes it, since
   the output register only takes data in the cycle after an issued read.
+* Partition mutant 13, bit 4 of the distance in the window test at the
+  fill buffer head stuck at 0. A beat reaches that test only after passing
+  the entry test, where its distance from the release head was below the
+  window, and the head only moves forward, so the distance at the buffer
+  head is smaller again or has wrapped past zero to 224 or more. Clearing
+  bit 4 changes the outcome only for a distance of 16 to 31 at or above the
+  window, which needs a head that moves back.
 * Partition mutant 97, the reset of ``head_held`` in fill port 1 stuck
   inactive (the sign-off names the reset net by the head clock gate's pin).
   A beat left at the head then leaves during the reset. The top holds

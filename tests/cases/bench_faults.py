@@ -119,6 +119,11 @@ FAULTS = {
         "        head_held <= 1'b0;",
         "        head_held <= port == 0 ? 1'b0 : head_held_d;",
         None, None),
+    "head_ahead_bit4_stuck": (
+        "fill_arb.sv",
+        "    assign head_ahead[port] = 8'(head_tag_q - head_pointer) < {3'b000, window};",
+        "    assign head_ahead[port] = (8'(head_tag_q - head_pointer) & 8'hEF) < {3'b000, window};",
+        None, None),
     "head_gate_without_reset_term": (
         "fill_arb.sv",
         "      .en      (head_load),\n      .rst_n   (rst_n),",
