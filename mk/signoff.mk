@@ -46,7 +46,7 @@ scan-shift-b0: build/vlrb_top_b0/final.gds
 own-checks: $(OWN_CHECKS)
 
 # The GDS digests that the rebuilt checks compare, renewed after a layout change.
-digests: part-digest top-digest
+digests: part-digest top-digest top-b0-digest
 
 # IR MAP
 # The worst static drop on VDD in each 2.5 um bin of the top, from its last

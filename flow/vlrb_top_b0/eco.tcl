@@ -374,12 +374,15 @@ if {[llength $swapped]} { measure $rules $reports/margin.spef }
 # An end that repair leaves a few ps short of its aim takes the SLVT twin of the
 # slowest buffer of its chain, which keeps the footprint and the wires, while its
 # hold slack allows.
+# Sign-off's extraction reads the link inputs about 2.5 ps slower than this
+# stage's (rsp1_data[392] at -1.1 against +1.4 ps on the repair build), so they
+# are held to the setup aim here.
 set lane_ends [concat $order $lane_ports]
 for {set round 1} {$round <= 3} {incr round} {
     set late 0
     foreach port [concat $lane_ends $link_ports] {
         set pin [get_ports $port]
-        set aim [expr {$port in $order ? $flat_offset + $lane3_gap : $port in $lane_ends ? $flat_offset : 0.0}]
+        set aim [expr {$port in $order ? $flat_offset + $lane3_gap : $port in $lane_ends ? $flat_offset : $setup_aim}]
         if {[get_property $pin slack_max] >= $aim || [get_property $pin slack_min] < $eco_hold_margin + 5} continue
         set slowest ""
         foreach inst [lindex [port_chain $port] 0] {
