@@ -188,7 +188,8 @@ B0 is A0's routed top with these changes, made by ``make top-b0``
   where A0 has 270 ps. The stage takes out A0's hold buffers on those paths
   where setup needs it, and repairs and routes them again.
 * No clock cell is added, removed, resized or moved, and no register is
-  added. 2,037 (2.77%) of A0's instances change, fillers left out.
+  added. On the repair build 3,894 (4.92%) of A0's 79,169 instances
+  change, fillers left out.
 * The partitions are A0's, in all four places.
 
 Not checked

@@ -138,8 +138,9 @@ the caching distance stuck at 0 in port 0 (the same kind as the bench fault
 above), and the reset term of a fill buffer clock gate. The second shows
 only if the release head moves backwards, which the partition's free input
 allows and the block never does. The check ran on the testbench as it stood
-during the run, which the commits up to ``49204fe`` changed, so it is not
-known whether the moving-head cases catch the third.
+before ``49204fe``. Run again alone on that testbench (``--only mutants``,
+``-j 4``, 31 minutes), it caught 28 of 30 and 19 of 20, the third among
+them.
 
 The top's whole sign-off ran next with ``-j 12``, from 23:23 to 02:25 UTC
 (3 h 2 min), its first 3 minutes beside the end of the partition's::
@@ -159,5 +160,72 @@ mutants, all and control    not recorded    30 of 30, 16 of 20
 ==========================  ==============  ====================
 
 The worst setup path runs from ``u_part3/stat_stall`` to the STALLS
-counter, the path that the status gathering placement mends. B0's whole
-sign-off was not run on this build.
+counter, the path that the status gathering placement mends.
+
+Clean checkout
+--------------
+
+Commit ``d325594`` was cloned into an empty folder, with ``build/`` linked
+to an empty folder under ``/var/cache``, and built with the targets that
+``make signoff`` builds, ``make part-final part-views`` and then
+``make top-final top-b0``, at ``THREADS=8``. The build took 32 min 43 s and
+gave the three digests above. The own checks (``make -k own-checks`` and
+``make -k own-checks-b0``) then ran on that build in 17 minutes, beside
+B0's sign-off, and each passed with the figures of the table above. Each
+fault case failed its check.
+
+B0 sign-off
+-----------
+
+B0's whole sign-off ran on the clean build with ``-j 8``, from 04:22 to
+08:22 UTC (4 h 0 min, beside the own checks and other runs)::
+
+    SIGNOFF FAIL vlrb_top_b0 (not signed off): 29 passed; failed: slack, levels; not applicable: antenna, faults, record
+
+``levels`` failed because that folder held no sign-off run of the
+partition's own, and for the same reason the run counted no partition
+power (120.4 mW in all). ``make signoff`` runs the partition first, and the
+partition's run of this build passed. The real miss is setup on ten link
+input ends, the worst by 1.1 ps (10 of 26,019 ends, 5.5 ps in all)::
+
+    fail setup/func/SS: -0.001132 ns (at least 0), rsp1_data[392] to u_link1.in_data[392]$_DFF_P_/D; 10 of 26019 endpoints miss
+
+The path is the input buffer and five hold buffers that A0's hold repair
+left, with 340 ps outside. The B0 stage held the link inputs to 0 ps in its
+last round of swaps, and sign-off's extraction reads them about 2.5 ps
+slower than the stage's own. On B0's final database the stage's timing
+gave the same end +1.4 ps, and 84 link inputs were under 5 ps. Every other
+figure passed: hold +7.9 ps (FF), port registers 19.4 ps (SS), static drop
+1.05% and 1.07%, routing, DRC, LVS, clocks and the constraint checks.
+
+The B0 stage now holds the link inputs to its setup aim of 5 ps in that
+round, where the SLVT twin of the slowest buffer of a chain is taken while
+hold slack allows. The stage was run again on the same A0:
+
+==========================  ====================  ====================
+Figure (B0 stage)           Before                After
+==========================  ====================  ====================
+setup, SS                   +0.1 ps               +5.1 ps
+hold, FF                    +10.5 ps              +10.5 ps
+links, worst setup          +0.1 ps               +5.1 ps
+buffers swapped to SLVT     47                    196
+changes                     3,747 (4.73%)         3,894 (4.92%)
+change limit                3,958                 3,958
+GDS digest                  ``279ebac5``          ``cc3fae99``
+==========================  ====================  ====================
+
+The own checks of the new B0 (``make -k own-checks-b0``) passed: flat
+timing +0.7 ps and hold +6.1 ps, the clock 572.7 ps with 56.3 ps of skew at
+SS, equivalence and the scan shift through 160 chains.
+
+The sign-off checks that the change can touch then ran on the new B0, in
+44 minutes at ``-j 6``::
+
+    signoff run signoff/vlrb_top_b0.toml --only rebuilt,slack,electrical,frozen -j 6 --out build/signoff_b0_slack
+
+All four passed, and the run ended SIGNOFF PARTIAL because ``--only`` left
+the others out. Setup is +2.4 ps at SS, on ``rsp1_data[37]`` to
+``u_link1.in_data[37]``, 2.7 ps under the stage's own figure, and hold is
++7.9 ps at FF. B0's whole sign-off of the new B0 has not been run, nor
+``make signoff`` as one command.
+

@@ -63,4 +63,7 @@ top    placement, repair   +17.9      0         not run     n/a       not run  6
 top    final, repair       +21.9      0         +15.2 (FF)  0         0        67.7%  212,671 die        repairs_after_1_0
 top    B0 ECO, repair      +0.1       0         +10.5 (FF)  n/a       0        67.6%  212,671 die        repairs_after_1_0
 top    sign-off, repair    +19.0      0         +14.8 (FF)  n/a       0        67.7%  212,671 die        repairs_after_1_0
+top    B0 sign-off         -1.1       -5.5      +7.9 (FF)   n/a       0        67.6%  212,671 die        repairs_after_1_0
+top    B0 ECO, link aim    +5.1       0         +10.5 (FF)  n/a       0        67.6%  212,671 die        repairs_after_1_0
+top    B0 ``slack`` alone  +2.4       0         +7.9 (FF)   n/a       n/a      67.6%  212,671 die        repairs_after_1_0
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================
