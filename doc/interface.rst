@@ -130,9 +130,12 @@ group.
   delivered.
 * Between transfers ``laneQ_last`` is low, and ``laneQ_tag`` and
   ``laneQ_data`` keep the values of bus Q's last transfer. While ``rst_n`` is
-  low only ``laneQ_valid`` is defined. After a core reset ``laneQ_last`` is
-  low, ``laneQ_tag`` is zero and ``laneQ_data`` is undefined until the bus's
-  first transfer.
+  low, and at the first three core edges after it rises, only
+  ``laneQ_valid`` is defined. From edge 4 after the rise until the bus's
+  first transfer, ``laneQ_last`` is low, ``laneQ_tag`` is zero and
+  ``laneQ_data`` is undefined. The partitions take the reset through two
+  registers after the core's synchronizer, so a pulse that is low at no
+  core edge resets their lane registers at edge 3 after the rise.
 * Lane-ready rule: a transfer at edge t happens only if ``lane_ready`` was
   high at edge t-6. The delay is exactly 6 for every release. The block
   releases a group when it is complete and ``lane_ready`` allows it, and a

@@ -701,8 +701,9 @@ Weaknesses
   counted events at one edge.
 * The ``duplicate_backlog`` probe is not part of ``make sim-all`` or of the
   sign-off's bench, and nothing fails on its outcome.
-* The idle lane check skips the first 3 edges after a core reset, and lane
-  data is not checked after a reset until the bus's first transfer.
+* The idle lane check starts at edge 4 after ``rst_n`` rises, where the
+  interface first defines the buses, and lane data is not checked after a
+  reset until the bus's first transfer.
 * The released data of a group with a duplicate quarter is not checked,
   because the specification leaves it undefined.
 * The four-state check drives one short traffic pattern and is shown to fail
