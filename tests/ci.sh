@@ -113,10 +113,14 @@ listed_miss() {
 }
 
 # SOURCES AND SIMULATION, BESIDE THE FLOW
-run signoff_sources_top signoff_step signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants -j 3 \
-  --out build/ci/signoff_top &
-run signoff_sources_part signoff_step signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants -j 3 \
-  --out build/ci/signoff_part &
+# Each run builds the testbench three times (bench, coverage, mutants), and each build
+# spends about 18 minutes compiling one large file on one core. At three jobs a run
+# made them one after another, and at nine it makes all three at once.
+SOURCE_JOBS=9
+run signoff_sources_top signoff_step signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants \
+  -j $SOURCE_JOBS --out build/ci/signoff_top &
+run signoff_sources_part signoff_step signoff/vlrb_part.toml --only lock,design,bench,coverage,mutants \
+  -j $SOURCE_JOBS --out build/ci/signoff_part &
 { run depth_regression make -s sim-depth; run xcheck make -s xcheck; run xcheck_fails make -s xcheck-fails; } &
 
 # PARTITION
