@@ -114,7 +114,7 @@ listed_miss() {
 
 # SOURCES AND SIMULATION, BESIDE THE FLOW
 # Each run builds the testbench three times (bench, coverage, mutants), and each build
-# spends about 18 minutes compiling one large file on one core. At three jobs a run
+# spends most of its time compiling one large file on one core. At three jobs a run
 # made them one after another, and at nine it makes all three at once.
 SOURCE_JOBS=9
 run signoff_sources_top signoff_step signoff/vlrb_top.toml --only lock,design,bench,coverage,mutants \
