@@ -226,6 +226,52 @@ The sign-off checks that the change can touch then ran on the new B0, in
 All four passed, and the run ended SIGNOFF PARTIAL because ``--only`` left
 the others out. Setup is +2.4 ps at SS, on ``rsp1_data[37]`` to
 ``u_link1.in_data[37]``, 2.7 ps under the stage's own figure, and hold is
-+7.9 ps at FF. B0's whole sign-off of the new B0 has not been run, nor
-``make signoff`` as one command.
++7.9 ps at FF.
+
+make signoff
+------------
+
+This run was made on another machine, which ran the layout and sign-off
+tools faster than the one of the runs above. In a fresh checkout of commit
+``0a7267f``, with ``build/`` linked to an empty folder under
+``/var/cache``, ``make part-final part-views`` and then
+``make top-final top-b0`` at ``THREADS=8`` took 686 s (11 min 26 s) and
+gave the digests ``b107ed7d``, ``8b202f4b`` and ``cc3fae99``, those of the
+table above and of ``runs/digests``. ``make signoff THREADS=8
+SIGNOFF_B0_JOBS=12`` then ran on that build from 16:28 to 20:40 UTC
+(4 h 12 min). Its build steps found every stage current and rebuilt none.
+The partition's sign-off ran at ``-j 6`` beside two CI runs (record "CI time"),
+the top's at ``-j 12`` and B0's at ``-j 12`` beside the own checks::
+
+    SIGNOFF PASS vlrb_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS vlrb_top: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS vlrb_top_b0: 31 passed; not applicable: antenna, faults, record
+
+Setup, hold, port registers, drop and power of the partition and the top
+are those of their runs above, to the last digit shown: setup +9.5 ps and
++19.0 ps at SS, hold +5.6 ps and +14.8 ps at FF, port registers 24.3 ps
+and 19.4 ps. The mutant checks caught 28 of 30 at the partition, the
+figure of its run alone above on the testbench of ``49204fe``, and 30 of 30
+at the top.
+
+==========================  ====================  ====================
+Figure (B0 sign-off)        Earlier B0            This run
+==========================  ====================  ====================
+GDS digest                  ``279ebac5``          ``cc3fae99``
+setup, SS                   -1.1 ps               +2.4 ps
+hold, FF                    +7.9 ps               +7.9 ps
+port registers, SS          19.4 ps               19.4 ps
+static drop, VDD and VSS    1.05%, 1.07%          1.05%, 1.07%
+power                       120.4 mW (no          376.3 mW
+                            partition run)
+==========================  ====================  ====================
+
+B0's worst setup end is ``rsp1_data[37]`` to ``u_link1.in_data[37]``,
+the end and figure of the ``slack`` run alone above, and its worst hold end
+is ``rsp0_data[482]`` to ``u_link0.in_data[482]``. Its ``levels`` check
+passed on the partition's run of the same ``make signoff``.
+
+The own checks (``make -k own-checks`` and ``make -k own-checks-b0``) gave
+the figures of the table under Own checks above, on A0 and on B0, and each
+fault case failed its check.
 

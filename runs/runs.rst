@@ -66,4 +66,5 @@ top    sign-off, repair    +19.0      0         +14.8 (FF)  n/a       0        6
 top    B0 sign-off         -1.1       -5.5      +7.9 (FF)   n/a       0        67.6%  212,671 die        repairs_after_1_0
 top    B0 ECO, link aim    +5.1       0         +10.5 (FF)  n/a       0        67.6%  212,671 die        repairs_after_1_0
 top    B0 ``slack`` alone  +2.4       0         +7.9 (FF)   n/a       n/a      67.6%  212,671 die        repairs_after_1_0
+top    B0 sign-off, whole  +2.4       0         +7.9 (FF)   n/a       0        67.6%  212,671 die        repairs_after_1_0
 =====  ==================  =========  ========  ==========  ========  =======  =====  =================  ====================

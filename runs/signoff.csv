@@ -34,20 +34,21 @@ vlrb_top,setup_slack_ns,0.019042
 vlrb_top,synth_cells,31529
 vlrb_top,timed_endpoints,56649
 vlrb_top,wire_length_um,1.39191e+06
+vlrb_top_b0,bench_disp_ready_after_free,2
 vlrb_top_b0,bench_fill_stall_pct,1.315
 vlrb_top_b0,bench_fill_to_lane_cycles,9
 vlrb_top_b0,bench_fills_per_cycle,2
 vlrb_top_b0,bench_ready_to_lane_cycles,6
-vlrb_top_b0,cell_area_um2,8048
-vlrb_top_b0,core_area_um2,212504
-vlrb_top_b0,die_area_um2,212504
-vlrb_top_b0,excepted_endpoints,1244
+vlrb_top_b0,cell_area_um2,8277.46
+vlrb_top_b0,core_area_um2,212672
+vlrb_top_b0,die_area_um2,212672
+vlrb_top_b0,excepted_endpoints,1252
 vlrb_top_b0,exceptions,12
-vlrb_top_b0,hold_slack_ns,0.005171
+vlrb_top_b0,hold_slack_ns,0.007859
 vlrb_top_b0,max_delays_ns,0.676
 vlrb_top_b0,period_ns,0.676
-vlrb_top_b0,power_mw,375.659
-vlrb_top_b0,setup_slack_ns,0.001273
-vlrb_top_b0,synth_cells,31257
-vlrb_top_b0,timed_endpoints,56643
-vlrb_top_b0,wire_length_um,1.45802e+06
+vlrb_top_b0,power_mw,376.288
+vlrb_top_b0,setup_slack_ns,0.002365
+vlrb_top_b0,synth_cells,31529
+vlrb_top_b0,timed_endpoints,56649
+vlrb_top_b0,wire_length_um,1.49838e+06
