@@ -87,32 +87,39 @@ Commit   Time (s)   Jobs   Beside
 0a7267f  1,030      9      the partition's whole sign-off at ``-j 6``
 a9a7029  2,377      3      the partition's whole sign-off at ``-j 6``,
                            and for its last 125 s the top's at ``-j 12``
+11a7908  1,201      9      nothing
 =======  =========  =====  ============================================
 
-Step times of the two runs, from their tallies:
+Commit ``11a7908`` changes only documents, ``runs/signoff.csv`` and a
+comment in ``tests/ci.sh`` against ``0a7267f``.
 
-=========================  ===========  ===========
-Step                       ``0a7267f``  ``a9a7029``
-=========================  ===========  ===========
-signoff_sources_top        979          2,171
-signoff_sources_part       1,030        2,377
-depth_regression           121          103
-part_place                 41           26
-part_route                 110          79
-part_early                 96           85
-top_place                  55           47
-top_early                  78           77
-top_route                  410          375
-top_gds                    45           35
-flat_timing                60           40
-flat_timing_fails          118          74
-floorplan_check_fails      73           57
-=========================  ===========  ===========
+Step times of the three runs, from their tallies:
 
-With the source sign-offs at nine jobs, CI takes 1,030 s, under the aim of
-30 minutes (1,800 s). On the same machine the earlier setting took 2,377 s,
-so the change gains 1,347 s there; the rest of the gain against the
-3,928 s above is the machine's. The source sign-offs still set the figure,
-and the other steps ran slower beside their six testbench builds at once
-than beside the three of the earlier setting. CI at nine jobs was not run
-to its end on the earlier machine, so its figure there is not known.
+=========================  ===========  ===========  ===========
+Step                       ``0a7267f``  ``a9a7029``  ``11a7908``
+=========================  ===========  ===========  ===========
+signoff_sources_top        979          2,171        1,200      
+signoff_sources_part       1,030        2,377        1,142      
+depth_regression           121          103          137        
+part_place                 41           26           42         
+part_route                 110          79           114        
+part_early                 96           85           111        
+top_place                  55           47           63         
+top_early                  78           77           112        
+top_route                  410          375          490        
+top_gds                    45           35           41         
+flat_timing                60           40           53         
+flat_timing_fails          118          74           112        
+floorplan_check_fails      73           57           71         
+=========================  ===========  ===========  ===========
+
+With the source sign-offs at nine jobs, CI takes 1,030 s and 1,201 s,
+under the aim of 30 minutes (1,800 s). The run alone on the machine was
+the slower one, by 171 s, and the runs were not repeated to find the
+spread. On the same machine the earlier setting took 2,377 s, so the
+change gains about 1,200 to 1,350 s there; the rest of the gain against
+the 3,928 s above is the machine's. The source sign-offs still set the
+figure, and the other steps ran slower beside their six testbench builds
+at once than beside the three of the earlier setting. CI at nine jobs was
+not run to its end on the earlier machine, so its figure there is not
+known.
